@@ -14,14 +14,14 @@ WRITE_CHANNEL_MIN = 50.0
 WRITE_CHANNEL_MAX = 80.0
 TDM_GAP = 60.0
 MOUTH_DEPTH = 20.0
+# Band along each macro's read edge that stays open for the capture
+# registers and the bank multiplexer; the rest of each channel is blocked
+CAPTURE_BAND = 30.0
 FLUSH_BELOW = 14.0
 
 # A macro's top edge lies this far above a multiple of the track period
 TRACK_PERIOD = 6.9
 TOP_OFFSET = 1.5
-
-# Units that sit in the west strip beside their pins
-WEST_UNITS = ("u_fragmenter", "u_axil_slave", "u_regfile")
 
 PACKET_MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
 TDM_MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -213,29 +213,26 @@ def main():
     for upper, lower in zip(edges[0::2], edges[1::2]):
         blockages.append((west_x, lower, west_x + MOUTH_DEPTH, upper))
         blockages.append((array_x1 - MOUTH_DEPTH, lower, array_x1, upper))
+    # Keep the channels for routing. The placer otherwise fills them with
+    # the counters and the queue manager at full density, and every net of
+    # those units must then leave along the channel. A read channel keeps a
+    # band along each row's read edge, and a write channel is blocked whole.
+    # Soft blockages stop global placement only, so repair and clock
+    # buffers still land there. No fence is used, since the global placer
+    # counts every blockage of the core inside a fence as well.
+    for index, (upper, lower) in enumerate(zip(rows, rows[1:])):
+        if index % 2 == 0:
+            if upper[0] - lower[1] <= 2 * CAPTURE_BAND:
+                fail(f"read channel of {upper[0] - lower[1]:.1f} um leaves no room between its capture bands")
+            blockages.append((west_x, lower[1] + CAPTURE_BAND, array_x1, upper[0] - CAPTURE_BAND))
+        else:
+            blockages.append((west_x, lower[1], array_x1, upper[0]))
+    blockages.append((west_x, rows[0][1], array_x1, core_y1))
+    blockages.append((west_x, core_y0, array_x1, rows[3][0]))
     lines += ["", "# Soft blockages"]
     for x0, y0, x1, y1 in blockages:
         lines.append(f"[odb::dbBlockage_create $block [expr {{round({x0:.3f} * $dbu)}}] [expr {{round({y0:.3f} * $dbu)}}] "
                      f"[expr {{round({x1:.3f} * $dbu)}}] [expr {{round({y1:.3f} * $dbu)}}]] setSoft")
-
-    # Fence the west strip for the ingress, register access and register
-    # file units, which the placer otherwise pulls east
-    pattern = "|".join(WEST_UNITS)
-    lines += ["", "# West strip",
-              "set region [odb::dbRegion_create $block west_strip]",
-              "$region setRegionType EXCLUSIVE",
-              f"odb::dbBox_create $region [expr {{round({core_x0:.3f} * $dbu)}}] [expr {{round({core_y0:.3f} * $dbu)}}] "
-              f"[expr {{round({west_x:.3f} * $dbu)}}] [expr {{round({core_y1:.3f} * $dbu)}}]",
-              "set group [odb::dbGroup_create $region west_strip]",
-              "set area 0",
-              "foreach inst [$block getInsts] {",
-              f"    if {{[regexp {{^({pattern})/}} [$inst getName]]}} {{",
-              "        $group addInst $inst",
-              "        set area [expr {$area + [[$inst getMaster] getArea] / double($dbu * $dbu)}]",
-              "    }",
-              "}",
-              f"puts [format \"floorplan: west strip holds %d cells, %.0f um2, %.0f%% of its area\" "
-              f"[llength [$group getInsts]] $area [expr {{100 * $area / {(west_x - core_x0) * core_height:.1f}}}]]"]
 
     # Place the pins by interface
     ports = sorted(design["ports"], key=natural_key)
