@@ -110,19 +110,35 @@ for {set chain 0} {$chain < 8} {incr chain} {
     puts "scan: chain $chain has [llength $flops] flops"
 }
 
-# Remove the tie cells that held the scan outputs before stitching
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
-    set loads 0
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            set net [$iterm getNet]
-            incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+# Remove the tie cells that held the scan outputs before stitching, with
+# the port buffers that the placer put behind them. Stitching moved the
+# ports to the chains, so those buffers now drive a dangling net.
+proc load_count {net} {
+    return [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+}
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {__(conb|buf|clkbuf|inv)_} [[$inst getMaster] getName]]} continue
+        set loads 0
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend outputs [$iterm getNet]
+                incr loads [load_count [$iterm getNet]]
+            }
         }
-    }
-    if {$loads == 0} {
-        puts "scan: removed [$inst getName], which drove nothing"
-        odb::dbInst_destroy $inst
+        if {$loads == 0} {
+            puts "scan: removed [$inst getName], which drove nothing"
+            odb::dbInst_destroy $inst
+            foreach net $outputs {
+                if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            incr removed
+        }
     }
 }
 
@@ -152,7 +168,7 @@ proc buffer_by_tile {net tile master prefix} {
         set buffer [odb::dbInst_create $block $master $name]
         $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
         $buffer setPlacementStatus PLACED
-        set branch [odb::dbNet_create $block $name]
+        set branch [odb::dbNet_create $block ${name}_net]
         foreach member $members {
             set iterm [lindex $member 0]
             $iterm disconnect
