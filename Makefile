@@ -40,7 +40,7 @@ define key
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "make: inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
-.PHONY: all views synth floorplan global-place place timing-report ci ci-place check-floorplan early image model check-xprop check-latency FORCE
+.PHONY: all views synth floorplan global-place place timing-report ci ci-place check-floorplan early image model check-xprop check-latency check-clocks check-scan signoff FORCE
 all: place
 
 # SRAM views
@@ -121,7 +121,7 @@ check-floorplan:
 # the early sign-off checks on its database
 ci:
 	cd $(REPO) && python3 -m unittest discover -s model
-	cd $(REPO) && signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 8
+	cd $(REPO) && signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory early
 
@@ -136,6 +136,44 @@ check-xprop:
 
 check-latency:
 	cd $(REPO) && python3 scripts/run_latency.py --build $(BUILD)/checks/latency
+
+# Scan chains traced and shifted on a stitched database's netlist
+SCAN_ODB ?= $(OUT)/final.odb
+check-scan:
+	cd $(REPO) && python3 scripts/run_scan_flush.py --odb $(SCAN_ODB) --build $(BUILD)/checks/scan
+
+# Clock trees at each corner in a session of its own, since a second corner
+# in one session gives the fast view slow delays
+CLOCK_ODB ?= $(OUT)/final.odb
+CLOCK_CHECKS := $(BUILD)/checks/clocks
+check-clocks: $(BUILD)/platform/views.done
+	@mkdir -p $(CLOCK_CHECKS)
+	for corner in slow fast; do \
+	  rules=$$([ $$corner = slow ] && echo max || echo min); \
+	  rm -f $(LOGS)/clocks_$$corner.log $(CLOCK_CHECKS)/$$corner.log; \
+	  $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(REPO)/scripts/clock_report.tcl CORNERS=$$corner CLK_PERIOD_NS= \
+	    CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_SDC=$(REPO)/flow/func.sdc \
+	    MISTLEY_RCX_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$$rules.calibre \
+	    RUN_LOG_NAME_STEM=clocks_$$corner 2>&1 | grep -i "^clocks:\|error"; \
+	  cp $(LOGS)/clocks_$$corner.log $(CLOCK_CHECKS)/$$corner.log || true; \
+	done
+	python3 $(REPO)/scripts/check_clocks.py --log slow=$(CLOCK_CHECKS)/slow.log --log fast=$(CLOCK_CHECKS)/fast.log \
+	  --clocks clk axil_clk --macros 10 --csv $(CLOCK_CHECKS)/clocks.csv
+
+# Own checks that stand beside the sign-off command
+OWN_CHECKS := check-xprop check-latency check-floorplan check-scan check-clocks routed-timing
+
+# Rebuild to GDS, run the whole sign-off and every own check. A failing own
+# check that signoff/pending lists under its name is reported as open.
+signoff: final
+	@status=0; \
+	cd $(REPO) && { signoff run signoff/$(DESIGN).toml -j 8 || status=1; }; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then echo "signoff: $$check passed"; \
+	  elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then echo "signoff: $$check failed, open in signoff/pending"; \
+	  else echo "signoff: $$check failed"; status=1; fi; \
+	done; \
+	exit $$status
 
 # Sign-off's early checks on the placed database
 EARLY_ODB ?= $(OUT)/global_placed.odb

@@ -10,8 +10,9 @@ what the ``signoff`` command does not measure.
 Own checks
 ----------
 
-The ``signoff`` command does not measure the four-state behaviour after reset
-or the two latency targets, so two short checks of the project cover them.
+The ``signoff`` command does not measure the four-state behaviour after reset,
+the two latency targets, the scan chains or the clock trees, so four short
+checks of the project cover them.
 Each prints its progress, ends with a line ``N passed, N failed`` and exits
 non-zero on a failure or when it cannot run.
 
@@ -69,10 +70,239 @@ of the frame builder by hierarchical name, so a rename there fails its build.
 The slot figure is measured, not proved, and the largest value equals the
 target.
 
+Scan shift
+~~~~~~~~~~
+
+``make check-scan`` checks the chains of a stitched database, by default
+``build/mistley_frm/final.odb``. To check another stage, set ``SCAN_ODB``, for
+example ``make check-scan SCAN_ODB=build/mistley_frm/global_placed.odb``. The
+work folder is ``build/checks/scan``.
+
+The script ``scripts/run_scan_flush.py`` writes a Verilog netlist of the
+database with OpenROAD and leaves out the tap, fill, decap and antenna diode
+cells, which have no signal output. It traces each chain from ``scan_in[N]``
+through the ``SCD`` pins of the scan flops, and through any buffers and
+inverters, to ``scan_out[N]``. The trace fails when a chain breaks, forks or
+ends on another chain's ``scan_out``, when a net on the scan path has more than
+one driver, when a chain holds flops of both ``clk`` and ``axil_clk``, when a
+scan flop is on no chain, or when a flop has no scan input. It prints the
+length and clock of each chain.
+
+Icarus Verilog then simulates the netlist with the kit's cell models and the
+SRAM models. The bench ``tests/scan_flush_tb.sv`` holds ``test_mode`` and
+``scan_en`` high and both resets inactive, runs both clocks at 50 ns, and shifts
+a pseudo-random pattern into all eight chains at once for twice the longest
+chain plus 16 cycles. Each ``scan_out`` must stay unknown until its chain is
+full, and must then give the pattern back exactly its traced length later, bit
+for bit, with no unknown bit. Icarus is used because it keeps unknown values,
+which a two-state simulator would hide. Every flop model gets a 1 ns
+clock-to-output delay, because the kit's clock buffers have none. Without it,
+the corrected copy below, with three clock buffers added in front of every
+second flop, lost half the bits of every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - chain lengths (0 to 7)
+     - result
+     - time
+   * - ``global_placed.odb`` as stitched before commit ``0216192``
+     - 97, then 738 for each of chains 1 to 7
+     - fails, because each ``scan_out`` bit has a second driver (a ``buf_4``
+       left from the tie cell that held the port before stitching), and
+       because 112 nets of the scan enable tree share their name with their
+       buffer, so Icarus rejects the netlist
+     - 5 s
+   * - a copy of that database with the eight stranded buffers and their tie
+       cells removed and the 112 nets renamed
+     - 97, then 738 for each of chains 1 to 7
+     - 17 passed, 1,492 cycles, 1,395 bits back on chain 0 and 754 on each
+       other chain
+     - 48 s
+   * - that copy with ``--break-chain 3``
+     - chain 3 forks after 368 flops
+     - 3 failed: the fork, 370 flops on no chain, and chain 3 gives the pattern
+       back after 737 cycles instead of 738
+     - 58 s
+   * - ``global_placed.odb`` of run r05, stitched with the fix
+     - 97, then 738 for each of chains 1 to 7
+     - 17 passed
+     - 53 s
+   * - ``cts.odb`` of run r05, after the clock trees and hold repair
+     - 97, then 738 for each of chains 1 to 7
+     - 17 passed
+     - 79 s
+
+Since commit ``0216192`` the stitching script removes the buffers and tie
+cells that drive nothing and names each net of the scan enable tree after its
+buffer with ``_net`` appended.
+
+Clock trees
+~~~~~~~~~~~
+
+``make check-clocks`` measures both clock trees of a database, by default
+``build/mistley_frm/final.odb``. To measure another stage, set ``CLOCK_ODB``,
+for example ``make check-clocks CLOCK_ODB=build/mistley_frm/cts.odb``. The
+OpenROAD script ``scripts/clock_report.tcl`` runs once at ss and once at ff,
+each corner in a session of its own, because with both corners loaded the fast
+view gets slow delays. It reads the functional constraints at 13.2 ns with
+propagated clocks. A routed database is extracted with the kit's maximum rules
+at ss and minimum rules at ff, and any other gets placement parasitics.
+``scripts/check_clocks.py`` then prints the tables, writes
+``build/checks/clocks/clocks.csv`` and applies the rules. The logs of both
+sessions are kept in the same folder.
+
+Each clock is traced from its port through buffers, inverters and clock gates
+to the register and macro clock pins. The check gives the number of register
+sinks, macro clock pins, clock buffers and clock gates, the insertion delay
+(minimum, mean and maximum rising arrival at the register clock pins, from the
+port), and the spread of arrival over all sinks, macro pins included. These
+arrivals are taken at the corner's delays without the 5% derate, so the spread
+is the tree's own. Beside them stands the worst skew that ``report_clock_skew``
+gives between the launching and capturing registers of a timed path, for setup
+and for hold, with the derates in place. Both are much larger in size than the
+spread (the hold figure is negative), because they add the uncertainty and the
+derate over the whole insertion delay, and because the setup figure of ``clk``
+comes from the enable check of a clock gate, whose clock pin sits part-way up
+the tree.
+
+For each of the ten SRAM macros, the check traces the fanout of the ``dout1``
+pins to the first registers, which capture the read data. It compares the
+rising arrival at ``clk0`` and ``clk1`` with the earliest and latest arrival at
+those registers.
+
+The specification sets no limit on skew or insertion delay, so those figures
+are reported only. The check fails when a macro clock pin arrives more than
+0.5 ns before the earliest of its capture registers at either corner. This
+bound is the project's own. It catches a macro that is clocked far ahead of
+the registers that it exchanges data with, which is what the tree builder does
+when it gives the macros a tree of their own. The check also fails when a
+clock has no clock buffers (the database has no tree), when a clock reaches no
+register, or reaches a load that is no buffer, clock gate or clock pin, when
+``report_clock_skew`` gives no figure for a clock, when a macro has no capture
+registers, when the trees do not reach ten macros, and when a session ends
+early or a line of its log cannot be parsed.
+
+The figures below are from ``make check-clocks
+CLOCK_ODB=build/mistley_frm/cts.odb`` on the clock-tree database of run
+r05 (12.7 ns), with placement parasitics. The check has not yet
+run on a routed database. Clock buffers include the buffer at each clock pin
+and the 9 delay buffers ahead of the ``axil_clk`` tree. OpenROAD's
+``report_clock_latency``, printed in the logs, counts the macro clock pins
+with the registers, and its range equals the spread below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - register sinks
+     - macro pins
+     - clock buffers
+     - clock gates
+     - insertion min, mean, max (ns)
+     - spread (ns)
+     - ``report_clock_skew`` setup, hold (ns)
+   * - ``clk``
+     - ss
+     - 5,166
+     - 20
+     - 1,063
+     - 17
+     - 3.950, 4.612, 5.138
+     - 1.188
+     - 1.693, -1.462
+   * - ``axil_clk``
+     - ss
+     - 97
+     - 0
+     - 35
+     - 0
+     - 4.408, 4.635, 4.981
+     - 0.574
+     - 1.545, -1.344
+   * - ``clk``
+     - ff
+     - 5,166
+     - 20
+     - 1,063
+     - 17
+     - 1.585, 1.835, 2.017
+     - 0.443
+     - 0.909, -0.620
+   * - ``axil_clk``
+     - ff
+     - 97
+     - 0
+     - 35
+     - 0
+     - 1.756, 1.934, 2.130
+     - 0.374
+     - 1.240, -0.715
+
+The macro figures at ss follow. They are estimates, because the macros' clock
+pin load comes from a typical-only Liberty model. Each macro has 32 capture
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - ``clk0`` (ns)
+     - ``clk1`` (ns)
+     - capture registers, earliest and latest (ns)
+   * - ``u_packet_buffer/g_bank[0].u_high``
+     - 4.906
+     - 4.448
+     - 4.331, 4.885
+   * - ``u_packet_buffer/g_bank[0].u_low``
+     - 4.944
+     - 4.894
+     - 4.769, 4.917
+   * - ``u_packet_buffer/g_bank[1].u_high``
+     - 4.908
+     - 4.447
+     - 4.332, 4.885
+   * - ``u_packet_buffer/g_bank[1].u_low``
+     - 4.356
+     - 4.832
+     - 4.792, 4.912
+   * - ``u_packet_buffer/g_bank[2].u_high``
+     - 4.864
+     - 4.427
+     - 4.372, 4.427
+   * - ``u_packet_buffer/g_bank[2].u_low``
+     - 4.814
+     - 4.845
+     - 4.787, 4.830
+   * - ``u_packet_buffer/g_bank[3].u_high``
+     - 4.952
+     - 4.421
+     - 4.379, 4.420
+   * - ``u_packet_buffer/g_bank[3].u_low``
+     - 4.908
+     - 4.940
+     - 4.787, 4.830
+   * - ``u_tdm_store/g_buffer[0].u_sram``
+     - 4.556
+     - 4.699
+     - 4.590, 4.836
+   * - ``u_tdm_store/g_buffer[1].u_sram``
+     - 4.828
+     - 4.847
+     - 4.811, 4.845
+
+At ss every macro clock pin arrives between 0.436 ns before and 0.575 ns after
+the earliest of its capture registers, and at ff between 0.076 ns before and
+0.248 ns after, so the check passes with 114 checks. The closest to the bound
+is ``clk0`` of ``g_bank[1].u_low`` at ss, 0.064 ns inside it. On the placed
+database, which has no tree, the check fails as shown under Faults.
+
 Faults
 ~~~~~~
 
-To see a check fail, run its script with ``--fault``.
+To see a check fail, run it as in the table.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +318,13 @@ To see a check fail, run its script with ``--fault``.
      - the bench sees ``acm_ack`` two cycles late
    * - ``scripts/run_latency.py --fault late-pins``
      - the bench sees the radio words two cycles late
+   * - ``scripts/run_scan_flush.py --break-chain N``
+     - a copy of the netlist takes the scan input of the middle flop of chain N
+       from one stitch earlier, so that the flop before it leaves the chain.
+       The copy is traced, and simulated against the lengths traced on the
+       good netlist.
+   * - ``make check-clocks CLOCK_ODB=build/mistley_frm/placed.odb``
+     - the placed database has no clock tree. At each corner both clocks
+       fail for want of clock buffers, and three macro clock pins fail for
+       arriving 1.4 to 7.3 ns before their capture registers (10 failed in
+       all).
