@@ -81,3 +81,30 @@ clock tree, at ss 1.60 V 100 C for setup and ff 1.95 V -40 C for hold, with
      - over 131,756 (iteration 5)
      - 
      - 3.13
+   * - :doc:`r05_channel_blockages`, r03 floorplan placed again
+     - 4
+     - global route of the global placement
+     -
+     -
+     -
+     - 27,500 (iteration 10)
+     -
+     -
+   * - :doc:`r05_channel_blockages`, placement
+     - 4
+     - placement
+     - +0.729
+     - 0.000
+     - +0.051
+     - 31 (iteration 10)
+     -
+     - 3.10
+   * - :doc:`r05_channel_blockages`, clock tree
+     - 4
+     - global route
+     - +0.039 (clock tree)
+     - 0.000
+     - +0.145
+     - 0
+     -
+     - 3.12
