@@ -228,6 +228,80 @@ planned has not been run yet.
      - ``+test=reset_core`` for a core reset mid-traffic, and ``+test=tdm``
        for lost and repeated words (pass)
 
+A third round reviewed the floorplan after run r05, which dropped the
+west-strip fence and blocked the channels. It worked placed and globally
+routed cases through the layout, and found R3-1 to R3-7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R3-1
+     - A register read now crosses the die twice in one core cycle. The read
+       address leaves the AXI4-Lite slave in the west strip, is decoded by the
+       register file in the east region and returns to the answer register
+       beside the slave, about 5.2 mm through 19 buffers. Slack at 12.7 ns
+       with 0.381 ns uncertainty: +0.039 ns after the clock tree and +0.01 ns
+       at global route.
+     - high
+     - No RTL change. The path meets both periods at global route, and at
+       rev A's 13.2 ns it has 0.5 ns more. A stage in the core domain would add
+       a read cycle and change the crossing rules of the specification. The
+       path is the first candidate of the rev B timing ECO, which may resize
+       its buffers.
+     - routed timing at 12.7 ns (``make routed-timing``)
+   * - R3-2
+     - The first stage of the ``rst_n`` synchronizer lies 628 um from its pin,
+       and the clock latency in the input delay leaves about 1.1 ns on the die
+       for that wire. Slack +0.09 ns at global route.
+     - high
+     - Both stages of each reset synchronizer are placed beside their pin after
+       global placement (``flow/pin_registers.tcl``).
+     - ``make check-floorplan`` (100 um from the pin), routed timing
+   * - R3-3
+     - 111 of the 256 packet-buffer capture registers lie over 50 um from their
+       ``dout1`` pin, up to 370 um, and ``dout1[1]`` of bank 3's low macro
+       drives more than its 27.56 fF limit.
+     - medium
+     - Each capture register is placed beside its ``dout1`` pin after global
+       placement, in the capture band of its channel.
+     - ``make check-floorplan`` (50 um from the pin), sign-off capacitance
+   * - R3-4
+     - The packet-ingress control registers lie 2.0 to 2.4 mm from their pins,
+       so the ports are no longer registered at the pin. The path still has
+       +1.04 ns after the clock tree.
+     - medium
+     - Every register that a port reaches through buffers alone, and every
+       register that drives a port, is placed beside its pin.
+     - ``make check-floorplan`` (150 um from the pin)
+   * - R3-5
+     - The run table states slack at 0.381 ns uncertainty, not the locked
+       0.396 ns, which is 15 ps optimistic.
+     - low
+     - None for rev A: the flow aims at 12.7 ns with 0.381 ns as the plan
+       sets, and the table's heading says so. Rev B's sign-off uses 0.396 ns.
+     -
+   * - R3-6
+     - The floorplan section still placed the register file, the CRC and the
+       whole fragmenter in the west strip.
+     - low
+     - :doc:`implementation` now describes the strip as placed.
+     -
+   * - R3-7
+     - The scan enable reaches 4,538 scan-enable pins with transitions over
+       0.5 ns, up to 2.48 ns, from 11 buffers fed straight from the pin. The
+       flow holds ``scan_en`` at 0, so repair never sees a transition there.
+       (This case does not come from the change.)
+     - high
+     - The flow leaves ``scan_en`` free with a false path, so that repair
+       buffers its tree for transition and load. Sign-off still holds it.
+     - sign-off transition check in both modes
+
 These figures of the plan were recomputed and held:
 
 - macro area of 2.658 mm2, and a core of 6.37 mm2 at 48% utilization

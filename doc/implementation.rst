@@ -216,6 +216,9 @@ Counted instead as cells over the area left free by the macros, 48% would give
 a core of 2,157 x 1,618 um. Three 683 um macros with their channels would fill
 that width, and the ten macros could not be placed at 4:3.
 
+The outline is fixed at RTL freeze from the synthesized netlist of run r05
+(40,842 cells, 2.927 mm2 with the macros by their Liberty areas).
+
 .. list-table::
    :header-rows: 1
 
@@ -228,47 +231,47 @@ that width, and the ten macros could not be placed at 4:3.
    * - TDM macros
      - 0.381 mm2
      - 2 x 479.78 x 397.5 um
-   * - all macros
-     - 2.658 mm2
-     - sum of the two
    * - standard cells
-     - 0.40 mm2
-     - estimate for 36,000 cells until the first synthesis
+     - 0.262 mm2
+     - synthesized netlist, before scan flops and repair
    * - core area
-     - 6.37 mm2
-     - (2.658 + 0.40) / 0.48
+     - 6.09 mm2
+     - 2.927 mm2 / 0.48
    * - core outline
-     - 2,914 x 2,186 um
-     - 4:3 at 6.37 mm2
+     - 2,850.6 x 2,135.2 um
+     - 4:3 at 6.09 mm2, on whole rows and sites
+   * - die outline
+     - 2,871.1 x 2,158.3 um
+     - core plus a 10 um margin, on the track grid
    * - west strip
      - 150 um
-     - about 0.17 mm2 of logic (estimate) over the 2,186 um edge at 55%
-       density needs about 140 um
+     - the AXI4-Lite slave and the ingress end of the fragmenter, with room
+       for the port buffers
    * - packet-buffer array width
      - 1,426 um
      - 2 x 683.1 um plus a 60 um channel between the columns
    * - east region width
-     - 1,338 um
-     - 2,914 - 150 - 1,426 um
+     - 1,274.7 um
+     - 2,850.6 - 150 - 1,426 um
    * - packet-buffer stack height
-     - 2,056 to 2,146 um
-     - 4 x 416.54 um plus 2 read channels of 120 um and 3 write channels of
-       50 to 80 um
-   * - height left
-     - 40 to 130 um
-     - 2,186 um less the stack
+     - 2,135.2 um
+     - 4 x 416.54 um, read channels of 121.7 um and write channels of 74.6,
+       73.4 and 77.8 um
 
-The die is fixed at RTL freeze from the measured cell area, and the stack is
-checked against the core height then. The stack of 2,146 um fits only while
-the cells take at least 0.29 mm2, and with 60 um write channels (2,086 um) at
-least 0.13 mm2. Fewer classes shrink the cells and with them the core, so
-check the height again when ``NUM_CLASSES`` is set.
+The four rows and five channels fill the core height exactly. Read channels
+of at least 100 um and write channels of at least 50 um would need 2,016 um,
+so the core has 119 um to spare, which the script shares out among the
+channels. The floorplan script stops when the height falls short.
 
 Placement follows the data flow, which runs from the west and north pins to the
-east. A west strip of about 150 um holds the fragmenter, the CRC, the
-AXI4-Lite slave and the register file beside their pins. East of it the packet
-buffer stands as two columns of four rows. Each row is one bank, with bits 31:0
-in the west column and bits 63:32 in the east column.
+east. A west strip of 150 um lies between the west pins and the packet buffer,
+which stands east of it as two columns of four rows. Each row is one bank, with
+bits 31:0 in the west column and bits 63:32 in the east column. The strip
+holds what the placer puts beside the west pins, which is the AXI4-Lite slave
+and the ingress end of the fragmenter. The register file, the CRC and most of
+the fragmenter sit in the east region with the units that they feed. A fence
+that held them in the strip sent their nets across the array, and the global
+placer cannot combine a fence with the channel blockages below (run r05).
 
 The read port of the 512x32 macro has ``dout1``, ``clk1`` and ``addr1[1:0]``
 on its top edge, ``addr1[6:2]`` and ``csb1`` on its east side, and
@@ -282,9 +285,13 @@ to the pin sides that the LEF gives, and the 60 um channel between the columns
 carries the east-side pins of the west column.
 
 The capture registers sit within 50 um of each macro's ``dout1`` pins, because
-the read data comes late in the cycle and the pins drive 27.6 fF at most. The
-bank multiplexer sits just east of the two read channels. Soft blockages keep
-other logic out of the channels between the macros.
+the read data comes late in the cycle and the pins drive 27.6 fF at most. Soft
+blockages cover each read channel except a band of 30 um along each row's read
+edge, which holds the capture registers and the bank multiplexer, and cover
+every write channel, the gap between the columns and the channel mouths.
+They bind global placement only, so repair and clock buffers can still be
+placed there. Without them the placer fills the read channels with the
+counters and the queue manager, and global routing overflows (run r05).
 
 The scheduler, the queue pointers, the frame builder, the capacity-change
 control and egress sit in the east region, near the radio and capacity-change
