@@ -49,4 +49,5 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 
 # Stage settings
-include $(MISTLEY_FLOW)/synth.mk $(MISTLEY_FLOW)/floorplan.mk $(MISTLEY_FLOW)/place.mk $(MISTLEY_FLOW)/cts.mk
+include $(MISTLEY_FLOW)/synth.mk $(MISTLEY_FLOW)/floorplan.mk $(MISTLEY_FLOW)/place.mk $(MISTLEY_FLOW)/cts.mk \
+        $(MISTLEY_FLOW)/route.mk $(MISTLEY_FLOW)/final.mk

@@ -23,8 +23,14 @@ set_clock_uncertainty -setup [share 3 $axil_period] [get_clocks axil_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks axil_clk]
 
 # Hold scan and test off in functional operation. The scan flops' shift
-# inputs are still timed, so repair mends their hold with these held.
-set_case_analysis 0 [get_ports scan_en]
+# inputs are still timed, so repair mends their hold with these held. The
+# flow leaves the scan enable free and untimed instead, because a held net
+# gets no slew, and repair would then leave its tree to 5,000 flops unbuffered.
+if {[info exists ::env(MISTLEY_FLOW)]} {
+    set_false_path -from [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports test_mode]
 
 # Port drivers and loads

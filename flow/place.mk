@@ -1,6 +1,8 @@
 # Placement settings
 
-export PLACE_DENSITY = 0.55
+# Spread the logic of the east region, which has room to spare, so that pin
+# access on met1 is not crowded
+export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(MISTLEY_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL = $(MISTLEY_FLOW)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(MISTLEY_FLOW)/connect_supplies.tcl
