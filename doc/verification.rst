@@ -11,10 +11,10 @@ Own checks
 ----------
 
 The ``signoff`` command does not measure the four-state behaviour after reset,
-the two latency targets, the scan chains or the clock trees, so four short
-checks of the project cover them.
-Each prints its progress, ends with a line ``N passed, N failed`` and exits
-non-zero on a failure or when it cannot run.
+the two latency targets, the scan chains, the clock trees or the floorplan
+targets, so five short checks of the project cover them. Each prints its
+progress and exits non-zero on a failure or when it cannot run. All but the
+floorplan check end with a line ``N passed, N failed``.
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -299,6 +299,75 @@ the earliest of its capture registers, and at ff between 0.076 ns before and
 is ``clk0`` of ``g_bank[1].u_low`` at ss, 0.064 ns inside it. On the placed
 database, which has no tree, the check fails as shown under Faults.
 
+Floorplan and registers at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` in OpenROAD on
+the synthesized, floorplan and placed databases, by default
+``build/mistley_frm/placed.odb``. To check another, set ``PLACED``. It holds
+the flow settings, the outline and utilization, the pin edges, the macro rows,
+orientations, read channels and halos, and the scan chains to their targets.
+It prints one line for each check and ends with ``check_floorplan: PASS`` or
+``check_floorplan: FAIL, N targets missed``, and exits non-zero on a failure.
+
+On a legalized database (``--legalized``, which the target passes) it also
+checks that the registers sit at their pins. Each distance is Manhattan, from
+the centre of the pin shape to the centre of the cell. The 50 um bound is the
+specification's. The 100 um and 150 um bounds are the project's own.
+CI runs the check on the global placement database, which is not legalized,
+so these three checks are skipped there with a note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - traced from
+     - bound
+   * - capture registers
+     - each ``dout1`` pin of the ten macros, to the ``D`` pin of a flop,
+       directly or through one buffer from repair
+     - 50 um
+   * - both stages of ``u_core_reset`` and ``u_axil_reset``
+     - ``rst_n`` and ``axil_rst_n``
+     - 100 um
+   * - port registers
+     - each other input, through at most three buffers or inverters to the
+       ``D`` pins of flops, and each output back through them to the flop
+       that drives it, with clock, reset and scan ports left out
+     - 150 um
+
+A pin that reaches its capture register through more than one buffer fails.
+A port that reaches its registers only through logic is not checked, and the
+check lists it by name in a note. In the netlist of run r05 this applies to
+every ``s_axis_*`` and ``rad_*`` port, because their registers have an enable
+or the skid buffer's select in front of them, and to most ``s_axil_*`` inputs,
+``tdm_valid`` and ``acm_req``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - capture registers
+     - reset synchronizers
+     - port registers
+     - result
+   * - ``placed.odb`` of run r05, made before the registers were placed at
+       their pins
+     - 150 of 320 beyond 50 um, worst 478.8 um (``dout1[11]`` of
+       ``g_buffer[0]``). In the packet buffer 111 of 256, worst 370.4 um. 21
+       pins reach their register through two or three buffers.
+     - 405.6 to 644.1 um
+     - 18 of 39 ``s_axil_*`` registers beyond 150 um (worst 462.4 um), 11
+       of 41 ``tdm_*`` (776.4 um) and 21 of 21 ``acm_*`` (988.6 um)
+     - fails, 39 targets missed
+   * - ``placed.odb`` of run r06, which places the registers at their pins
+       after global placement (``flow/pin_registers.tcl``)
+     - 320 within 50 um, worst 34.8 um (``dout1[11]`` of ``g_buffer[0]``),
+       each reached directly or through one buffer
+     - 14.5 to 33.8 um
+     - worst ``s_axil_*`` 31.2 um, ``tdm_*`` 36.5 um, ``acm_*`` 32.8 um
+     - passes
+
 Faults
 ~~~~~~
 
@@ -328,3 +397,6 @@ To see a check fail, run it as in the table.
        fail for want of clock buffers, and three macro clock pins fail for
        arriving 1.4 to 7.3 ns before their capture registers (10 failed in
        all).
+   * - ``make check-floorplan PLACED=...`` on the placed database of run r05
+     - that database was placed before the registers were placed at their
+       pins, and 39 targets fail, as in the table above

@@ -18,6 +18,12 @@ CHAINS = 8
 PACKET_MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
 TDM_MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
 RESET_PORTS = ("rst_n", "axil_rst_n")
+CAPTURE_UM = 50.0
+SYNCHRONIZER_UM = 100.0
+PORT_REGISTER_UM = 150.0
+SYNCHRONIZERS = {"rst_n": "u_core_reset/stage_n", "axil_rst_n": "u_axil_reset/stage_n"}
+PORT_GROUPS = ("s_axis_", "s_axil_", "tdm_", "rad_", "acm_")
+CLOCK_RESET_TEST_PORTS = r"(clk|axil_clk|scan_en|test_mode|rst_n|axil_rst_n|scan_in\[\d+\]|scan_out\[\d+\])$"
 SETTINGS = {
     "CORE_UTILIZATION": "48",
     "CORE_ASPECT_RATIO": "0.75",
@@ -116,6 +122,61 @@ def shift_loads(nets):
     return inputs, ports
 
 
+# The input net of a buffer or inverter, None for any other cell
+def buffer_input(inst):
+    if buffer_output(inst) is None:
+        return None
+    return next(iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal())
+
+
+# Flops whose D pin a net reaches through at most the given number of buffers
+def registers_on(net, buffers):
+    if net is None:
+        return []
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if is_flop(inst.getMaster()):
+            if iterm.getMTerm().getName() == "D":
+                found.append(inst)
+        elif buffers > 0 and (following := buffer_output(inst)) is not None:
+            found += registers_on(following, buffers - 1)
+    return found
+
+
+# The flop that drives a net through at most the given number of buffers
+def register_driving(net, buffers):
+    if net is None:
+        return None
+    for iterm in net.getITerms():
+        if not iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        if is_flop(inst.getMaster()):
+            return inst
+        if buffers > 0 and (preceding := buffer_input(inst)) is not None:
+            return register_driving(preceding, buffers - 1)
+    return None
+
+
+# Manhattan distance from a pin's centre to a cell's centre
+def distance(database, pin, inst):
+    box = inst.getBBox()
+    across = abs(pin.xMin() + pin.xMax() - box.xMin() - box.xMax()) / 2
+    along = abs(pin.yMin() + pin.yMax() - box.yMin() - box.yMax()) / 2
+    return microns(across + along, database)
+
+
+# Port names with each bus given once
+def port_list(names):
+    buses = {}
+    for name in sorted(names):
+        buses.setdefault(re.sub(r"\[\d+\]$", "", name), []).append(name)
+    return ", ".join(bits[0] if len(bits) == 1 else f"{bus} ({len(bits)} bits)" for bus, bits in buses.items())
+
+
 def pin_of(inst, name):
     for iterm in inst.getITerms():
         if iterm.getMTerm().getName() == name:
@@ -211,6 +272,85 @@ def check_macros(database, block, halo, legalized):
                     if not inst.getMaster().isBlock() and inst.isPlaced() and in_halo(inst.getBBox()))
         check(cells == 0, f"{cells} cells within the {halo:g} um macro halo")
 
+
+def check_capture(database, block):
+    print("check_floorplan: tracing the SRAM read data to the capture registers")
+    macros = [inst for inst in block.getInsts()
+              if inst.getMaster().isBlock() and inst.getMaster().getName() in (PACKET_MACRO, TDM_MACRO)]
+    reaches = []
+    indirect = 0
+    for macro in macros:
+        pins = [iterm for iterm in macro.getITerms() if re.fullmatch(r"dout1\[\d+\]", iterm.getMTerm().getName())]
+        macro_reaches = []
+        for iterm in pins:
+            name = f"{macro.getName()}/{iterm.getMTerm().getName()}"
+
+            # Allow one buffer from repair between the pin and its register
+            captures = registers_on(iterm.getNet(), 1)
+            if not captures:
+                indirect += 1
+                captures = registers_on(iterm.getNet(), 3)
+                check(False, f"{name} reaches {'its flop only through two or three buffers' if captures else 'no flop'}")
+            macro_reaches += [(distance(database, iterm.getBBox(), capture), name) for capture in captures]
+        worst = max(macro_reaches, default=(0.0, None))
+        check(pins and macro_reaches and worst[0] <= CAPTURE_UM,
+              f"{macro.getName()} {len(pins)} dout1 pins, farthest capture register {worst[0]:.1f} um")
+        reaches += macro_reaches
+    far = sum(1 for reach, _ in reaches if reach > CAPTURE_UM)
+    worst = max(reaches, default=(0.0, None))
+    check(len(macros) == 10 and reaches and far == 0 and indirect == 0,
+          f"{len(reaches)} capture registers of {len(macros)} macros, {far} beyond {CAPTURE_UM:g} um, "
+          f"worst {worst[0]:.1f} um at {worst[1]}, {indirect} pins behind more than one buffer or none")
+
+
+def check_synchronizers(database, block):
+    for port, prefix in SYNCHRONIZERS.items():
+        bterm = block.findBTerm(port)
+        stages = [inst for inst in block.getInsts() if inst.getName().startswith(prefix) and is_flop(inst.getMaster())]
+        if bterm is None or len(stages) != 2:
+            check(False, f"{len(stages)} flops named {prefix}* and {'a' if bterm else 'no'} port {port}, wanted 2 and one")
+            continue
+        for stage in stages:
+            reach = distance(database, bterm.getBBox(), stage)
+            check(reach <= SYNCHRONIZER_UM, f"{stage.getName()} {reach:.1f} um from pin {port}")
+
+
+def check_port_registers(database, block):
+    print("check_floorplan: tracing the ports to their registers")
+    groups = {group: {"ports": 0, "reaches": [], "unregistered": []} for group in PORT_GROUPS + ("other",)}
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND") or re.match(CLOCK_RESET_TEST_PORTS, name):
+            continue
+        group = groups[next((group for group in PORT_GROUPS if name.startswith(group)), "other")]
+        group["ports"] += 1
+
+        # Follow buffers and inverters only, three at most
+        if bterm.getIoType() == "INPUT":
+            registers = registers_on(bterm.getNet(), 3)
+        else:
+            registers = [register for register in [register_driving(bterm.getNet(), 3)] if register is not None]
+        if not registers:
+            group["unregistered"].append(name)
+        group["reaches"] += [(distance(database, bterm.getBBox(), register), f"{name} to {register.getName()}")
+                             for register in registers]
+
+    for prefix, group in groups.items():
+        if prefix == "other" and group["ports"] == 0:
+            continue
+        if not group["reaches"]:
+            print(f"check_floorplan: note none of {group['ports']} {prefix}* ports reaches a register through buffers "
+                  f"alone, so none is checked: {port_list(group['unregistered'])}")
+            continue
+        far = sum(1 for reach, _ in group["reaches"] if reach > PORT_REGISTER_UM)
+        worst, where = max(group["reaches"])
+        check(far == 0, f"{prefix}* {group['ports']} ports, {len(group['reaches'])} registers at them, "
+                        f"{far} beyond {PORT_REGISTER_UM:g} um, worst {worst:.1f} um ({where})")
+        if group["unregistered"]:
+            print(f"check_floorplan: note {len(group['unregistered'])} {prefix}* ports reach no register through "
+                  f"buffers alone: {port_list(group['unregistered'])}")
+
+
 def check_scan(block, stitched):
     flops = [inst for inst in block.getInsts() if is_flop(inst.getMaster())]
     plain = [inst.getName() for inst in flops if not is_scan_flop(inst.getMaster())]
@@ -271,6 +411,12 @@ def main():
     placed_database, placed_block = read(args.placed)
     check_pins(placed_database, placed_block)
     check_macros(placed_database, placed_block, float(settings.get("MACRO_ROWS_HALO_X") or HALO_UM), args.legalized)
+    if args.legalized:
+        check_capture(placed_database, placed_block)
+        check_synchronizers(placed_database, placed_block)
+        check_port_registers(placed_database, placed_block)
+    else:
+        print("check_floorplan: note the placed database is not legalized, so registers at the pins are not checked")
     check_scan(placed_block, args.stitched)
 
     if failures:
