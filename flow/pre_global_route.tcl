@@ -6,8 +6,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Reserve routing space on the lower layers. Set here rather than at the
 # floorplan, because the placer reads the same figures and inflates cells.
 set_routing_layers -signal met1-met5 -clock met3-met5
-set_global_routing_layer_adjustment met1 0.6
-set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met5 0.1
 
 # Give the clock trunks double width and spacing. Leaf nets keep the
