@@ -115,3 +115,16 @@ gives an insertion delay of 3.95 to 5.14 ns on ``clk`` at ss, with a spread of
 1.19 ns over all sinks, and passes. ``make check-scan`` passes on the global
 placement and on the clock-tree database. The placed layout is
 ``placed.png``.
+
+Detailed routing of this database was stopped after three iterations::
+
+    [INFO DRT-0199]   Number of violations = 56388.
+    [INFO DRT-0199]   Number of violations = 43543.
+    [INFO DRT-0199]   Number of violations = 41553.
+
+Of the 43,543 after the second iteration, 30,844 were met1 shorts. The flow's
+configuration had never included its routing settings (``flow/route.mk``), so
+global routing ran with no layer reserve (``GRT-0022 Global adjustment: 0%``),
+without the clock-trunk rule, with the stock antenna repair and without
+decap, and its zero overflow was measured against capacity that the detailed
+router does not have. The next run includes ``route.mk`` and ``final.mk``.
