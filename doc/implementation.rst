@@ -288,10 +288,13 @@ The capture registers sit within 50 um of each macro's ``dout1`` pins, because
 the read data comes late in the cycle and the pins drive 27.6 fF at most. Soft
 blockages cover each read channel except a band of 30 um along each row's read
 edge, which holds the capture registers and the bank multiplexer, and cover
-every write channel, the gap between the columns and the channel mouths.
-They bind global placement only, so repair and clock buffers can still be
-placed there. Without them the placer fills the read channels with the
-counters and the queue manager, and global routing overflows (run r05).
+every write channel and the channel mouths. They bind global placement only,
+so repair and clock buffers can still be placed there. Without them the
+placer fills the read channels with the counters and the queue manager, and
+global routing overflows (run r05). The gap between the columns beside each
+row takes a hard blockage instead, because repair put over 100 buffers of
+the nets that cross the array into the gap beside row 2, and global routing
+could not clear the wires that came down into it (run r06).
 
 The scheduler, the queue pointers, the frame builder, the capacity-change
 control and egress sit in the east region, near the radio and capacity-change

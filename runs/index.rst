@@ -108,3 +108,12 @@ clock tree, at ss 1.60 V 100 C for setup and ff 1.95 V -40 C for hold, with
      - 0
      -
      - 3.12
+   * - :doc:`r06_registers_at_pins`
+     - 4
+     - global route, failed
+     - +0.246 (clock tree)
+     - 0.000
+     - +0.140
+     - 394
+     -
+     -

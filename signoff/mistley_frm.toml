@@ -30,6 +30,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so only the layout connects scan_in and scan_out; functional mode holds scan_en and test_mode low"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+         "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no writable register has a bit above 23 (CLASS_MAP holds bits 23:0), so bits 31:24 of write data are never stored; unused bits read as 0"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]

@@ -1,0 +1,59 @@
+# Rev B: rev A's layout after the timing ECO rounds, at 12.7 ns. Until the
+# rounds land, [files] names rev A's database, so this configuration gives
+# rev A's power and IR drop at the faster clock.
+name = "mistley_frm_revb"
+include = "signoff/mistley_frm.limits.toml"
+design = "design.json"
+
+related_clocks = [["clk", "axil_clk"]]
+
+[[mode]]
+name = "func"
+sdc = ["flow/func.sdc"]
+vars = { CLK_PERIOD_NS = "12.7" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/shift.sdc"]
+
+[files]
+synth = "build/flow/results/sky130hd/mistley_frm/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/mistley_frm/base/6_final.odb"
+gds = "build/flow/results/sky130hd/mistley_frm/base/6_final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, so only the layout connects scan_in and scan_out; functional mode holds scan_en and test_mode low"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+         "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no writable register has a bit above 23 (CLASS_MAP holds bits 23:0), so bits 31:24 of write data are never stored; unused bits read as 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+reason = "each reset pin is asynchronous and passes a two-flop synchronizer in its own clock, for assertion and release"
+
+# Power from the steady window of the sustained workload
+[power]
+workload = "test=workload +period_ns=12.7"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
+# SRAM address and mask pins carry a 0.04 ns transition limit that no kit
+# cell meets at ss; the SDC bounds them at 0.5 ns, the macro's own default
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the kit's Liberty gives these pins a 0.04 ns transition limit that even buf_16 misses at ss with no wire; the flow reads a run-time copy without it and the SDC holds every transition to 0.5 ns"
