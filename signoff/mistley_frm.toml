@@ -11,18 +11,25 @@ sdc = ["flow/func.sdc"]
 name = "shift"
 sdc = ["flow/shift.sdc"]
 
+# -D stage=4_cts runs the logic checks on an earlier database
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/sky130hd/mistley_frm/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/mistley_frm/base/6_final.odb"
+odb = "build/flow/results/sky130hd/mistley_frm/base/$stage.odb"
 gds = "build/flow/results/sky130hd/mistley_frm/base/6_final.gds"
 
+# The run-time LEFs add the antenna gate area that the kit's LEFs leave out
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/platform/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/platform/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -36,9 +43,23 @@ names = ["s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wda
          "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "no writable register has a bit above 23 (CLASS_MAP holds bits 23:0), so bits 31:24 of write data are never stored; unused bits read as 0"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the block answers only OKAY (2'b00) or SLVERR (2'b10), as the interface specification gives, so bit 0 of each response is always 0"
+
+# In shift mode test_mode passes each reset pin straight to its domain, past
+# the synchronizer, so the shift mode takes an entry of its own first
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers for scan, and the tester holds both reset pins inactive while shifting"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
 reason = "each reset pin is asynchronous and passes a two-flop synchronizer in its own clock, for assertion and release"
 
 # Power from the steady window of the sustained workload
