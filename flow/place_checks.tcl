@@ -24,6 +24,8 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         return $found
     }]
 }
+# Read the constraints as sign-off reads them, with the scan enable held
+unset -nocomplain ::env(MISTLEY_FLOW)
 read_sdc $::env(CHECK_SDC)
 puts "check: read $::env(CHECK_SDC)"
 
