@@ -21,7 +21,7 @@ than --margin ns before the earliest of its capture registers.
 """
 
 TREE_KEYS = {
-    "clock": str, "period": float, "registers": int, "macro_pins": int, "buffers": int, "gates": int,
+    "clock": str, "period": float, "registers": int, "macro_pins": int, "buffers": int, "gates": int, "diodes": int,
     "other_loads": int, "insertion_min": float, "insertion_max": float, "insertion_mean": float, "spread": float,
     "setup_skew": float, "hold_skew": float,
 }

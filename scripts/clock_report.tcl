@@ -82,7 +82,7 @@ proc is_block {cell} {
 # Follow a clock from its net through buffers, inverters and clock gates
 # to register and macro clock pins
 proc trace_tree {root} {
-    set tree [dict create registers {} macro_pins {} buffers 0 gates 0 others {}]
+    set tree [dict create registers {} macro_pins {} buffers 0 gates 0 diodes 0 others {}]
     set visited [dict create]
     set queue [list $root]
     while {[llength $queue]} {
@@ -96,6 +96,11 @@ proc trace_tree {root} {
             set cell [get_cells -of_objects $load]
             if {[is_block $cell]} {
                 dict lappend tree macro_pins $load
+                continue
+            }
+            # Count antenna diodes apart, since repair puts them on clock nets too
+            if {[string match "*__diode_*" [get_property [get_lib_cells -of_objects $cell] name]]} {
+                dict incr tree diodes
                 continue
             }
             if {[get_property $cell is_clock_gate]} {
@@ -158,7 +163,7 @@ foreach clock [all_clocks] {
     set registers [llength $arrivals]
     set line "clocks: tree clock=$name period=[get_property $clock period] registers=$registers"
     append line " macro_pins=[llength [dict get $tree macro_pins]] buffers=[dict get $tree buffers]"
-    append line " gates=[dict get $tree gates] other_loads=[llength [dict get $tree others]]"
+    append line " gates=[dict get $tree gates] diodes=[dict get $tree diodes] other_loads=[llength [dict get $tree others]]"
     if {$registers} {
         set minimum [tcl::mathfunc::min {*}$arrivals]
         set maximum [tcl::mathfunc::max {*}$arrivals]
