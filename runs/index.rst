@@ -4,7 +4,9 @@ Runs
 Each row is one flow run that decided something. Timing is at the flow's
 target of 12.7 ns with 0.381 ns setup uncertainty, ideal clocks before the
 clock tree, at ss 1.60 V 100 C for setup and ff 1.95 V -40 C for hold, with
-5% derates and placement parasitics. Area is cells and macros.
+5% derates and placement parasitics, except where a row says routed. Area is
+cells and macros, and from r07 on includes decap. DRC counts the router's own
+markers.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +119,12 @@ clock tree, at ss 1.60 V 100 C for setup and ff 1.95 V -40 C for hold, with
      - 394
      -
      -
+   * - :doc:`r07_first_routed_signoff`, routed
+     - 4
+     - GDS and sign-off
+     - +1.695 (routed, extracted)
+     - 0.000
+     - +0.003
+     - 0
+     - 0 (router)
+     - 3.30
