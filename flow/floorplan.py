@@ -205,11 +205,6 @@ def main():
         lines.append(f"place_fixed $block $dbu {{{name}}} {snap(x, grid)} {snap(y, grid)} {orientation}")
         print(f"floorplan: {name} {orientation} at ({x:.2f}, {y:.2f}), top edge {y + (packet_height if name in packet else tdm_height):.2f}")
 
-    # Keep every cell out of the gap between the columns beside each row.
-    # Its routing reaches the east-side read pins of the west column, and
-    # repair buffers placed there bring wires down from met5 into it.
-    gaps = [(west_x + packet_width, bottom, east_x, top) for bottom, top, _ in rows]
-
     # Keep logic out of the channel mouths
     blockages = []
     edges = [core_y1] + [y for row in rows for y in (row[1], row[0])] + [core_y0]
@@ -232,10 +227,6 @@ def main():
             blockages.append((west_x, lower[1], array_x1, upper[0]))
     blockages.append((west_x, rows[0][1], array_x1, core_y1))
     blockages.append((west_x, core_y0, array_x1, rows[3][0]))
-    lines += ["", "# Hard blockages"]
-    for x0, y0, x1, y1 in gaps:
-        lines.append(f"odb::dbBlockage_create $block [expr {{round({x0:.3f} * $dbu)}}] [expr {{round({y0:.3f} * $dbu)}}] "
-                     f"[expr {{round({x1:.3f} * $dbu)}}] [expr {{round({y1:.3f} * $dbu)}}]")
     lines += ["", "# Soft blockages"]
     for x0, y0, x1, y1 in blockages:
         lines.append(f"[odb::dbBlockage_create $block [expr {{round({x0:.3f} * $dbu)}}] [expr {{round({y0:.3f} * $dbu)}}] "

@@ -227,7 +227,7 @@ def check_pins(database, block):
     check(misplaced == 0, f"{misplaced} pins off their interface's edge")
 
 
-def check_macros(database, block, halo, legalized):
+def check_macros(database, block, halo_x, halo_y, legalized):
     packet = [inst for inst in block.getInsts() if inst.getMaster().getName() == PACKET_MACRO]
     tdm = [inst for inst in block.getInsts() if inst.getMaster().getName() == TDM_MACRO]
     check(len(packet) == 8 and len(tdm) == 2, f"{len(packet)} packet buffer and {len(tdm)} TDM macros")
@@ -258,19 +258,22 @@ def check_macros(database, block, halo, legalized):
               f"{inst.getName()} is {inst.getOrient()}, {north:.1f} um below the north edge")
 
     # No row, and in a legalized database no cell, inside a macro's halo
-    margin = int(round((halo - 0.5) * database.getTech().getDbUnitsPerMicron()))
+    units = database.getTech().getDbUnitsPerMicron()
+    margin_x = int(round((halo_x - 0.5) * units))
+    margin_y = int(round((halo_y - 0.5) * units))
     boxes = [inst.getBBox() for inst in packet + tdm]
+    halo = f"{halo_x:g} x {halo_y:g}"
 
     def in_halo(box):
-        return any(box.xMin() < macro.xMax() + margin and macro.xMin() - margin < box.xMax() and
-                   box.yMin() < macro.yMax() + margin and macro.yMin() - margin < box.yMax() for macro in boxes)
+        return any(box.xMin() < macro.xMax() + margin_x and macro.xMin() - margin_x < box.xMax() and
+                   box.yMin() < macro.yMax() + margin_y and macro.yMin() - margin_y < box.yMax() for macro in boxes)
 
     rows = sum(1 for row in block.getRows() if in_halo(row.getBBox()))
-    check(rows == 0, f"{rows} rows within the {halo:g} um macro halo")
+    check(rows == 0, f"{rows} rows within the {halo} um macro halo")
     if legalized:
         cells = sum(1 for inst in block.getInsts()
                     if not inst.getMaster().isBlock() and inst.isPlaced() and in_halo(inst.getBBox()))
-        check(cells == 0, f"{cells} cells within the {halo:g} um macro halo")
+        check(cells == 0, f"{cells} cells within the {halo} um macro halo")
 
 
 def check_capture(database, block):
@@ -410,7 +413,8 @@ def main():
 
     placed_database, placed_block = read(args.placed)
     check_pins(placed_database, placed_block)
-    check_macros(placed_database, placed_block, float(settings.get("MACRO_ROWS_HALO_X") or HALO_UM), args.legalized)
+    check_macros(placed_database, placed_block, float(settings.get("MACRO_ROWS_HALO_X") or HALO_UM),
+                 float(settings.get("MACRO_ROWS_HALO_Y") or HALO_UM), args.legalized)
     if args.legalized:
         check_capture(placed_database, placed_block)
         check_synchronizers(placed_database, placed_block)
