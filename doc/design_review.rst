@@ -254,7 +254,8 @@ routed cases through the layout, and found R3-1 to R3-7.
        a read cycle and change the crossing rules of the specification. The
        path is the first candidate of the rev B timing ECO, which may resize
        its buffers.
-     - routed timing at 12.7 ns (``make routed-timing``)
+     - routed timing at 12.7 ns (``make routed-timing``): no failing
+       endpoint in run r07
    * - R3-2
      - The first stage of the ``rst_n`` synchronizer lies 628 um from its pin,
        and the clock latency in the input delay leaves about 1.1 ns on the die
@@ -262,7 +263,8 @@ routed cases through the layout, and found R3-1 to R3-7.
      - high
      - Both stages of each reset synchronizer are placed beside their pin after
        global placement (``flow/pin_registers.tcl``).
-     - ``make check-floorplan`` (100 um from the pin), routed timing
+     - ``make check-floorplan`` (100 um from the pin): passes in runs r06
+       and r07
    * - R3-3
      - 111 of the 256 packet-buffer capture registers lie over 50 um from their
        ``dout1`` pin, up to 370 um, and ``dout1[1]`` of bank 3's low macro
@@ -270,15 +272,19 @@ routed cases through the layout, and found R3-1 to R3-7.
      - medium
      - Each capture register is placed beside its ``dout1`` pin after global
        placement, in the capture band of its channel.
-     - ``make check-floorplan`` (50 um from the pin), sign-off capacitance
+     - ``make check-floorplan`` (50 um from the pin): passes in runs r06
+       and r07, worst 34.8 um; sign-off capacitance passes in r07
    * - R3-4
      - The packet-ingress control registers lie 2.0 to 2.4 mm from their pins,
        so the ports are no longer registered at the pin. The path still has
        +1.04 ns after the clock tree.
      - medium
      - Every register that a port reaches through buffers alone, and every
-       register that drives a port, is placed beside its pin.
-     - ``make check-floorplan`` (150 um from the pin)
+       register that drives a port, is placed beside its pin. The registers
+       behind the ``s_axis_*`` and ``rad_*`` ports sit behind logic and are
+       not moved, so this case stays open for them.
+     - ``make check-floorplan`` (150 um from the pin): passes in r07 for the
+       ports it can trace, and lists the others
    * - R3-5
      - The run table states slack at 0.381 ns uncertainty, not the locked
        0.396 ns, which is 15 ps optimistic.
@@ -300,7 +306,9 @@ routed cases through the layout, and found R3-1 to R3-7.
      - high
      - The flow leaves ``scan_en`` free with a false path, so that repair
        buffers its tree for transition and load. Sign-off still holds it.
-     - sign-off transition check in both modes
+     - sign-off transition check in both modes: the scan enable passes in
+       r07, but ``test_mode``, held the same way, still misses (2.87 ns at
+       the clock gates), and is pending
 
 These figures of the plan were recomputed and held:
 
