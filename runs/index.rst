@@ -8,6 +8,10 @@ clock tree, at ss 1.60 V 100 C for setup and ff 1.95 V -40 C for hold, with
 cells and macros, and from r07 on includes decap. DRC counts the router's own
 markers.
 
+``signoff.csv`` holds the main figures of the last sign-off run, written by
+``signoff run signoff/mistley_frm.toml --record``, against which sign-off's
+``record`` check holds later runs.
+
 .. list-table::
    :header-rows: 1
 
