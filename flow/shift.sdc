@@ -16,6 +16,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk axil_clk}]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Hold both resets inactive while shifting. Test mode passes each reset pin
+# straight to its domain, so a reset pin would otherwise reach the ready
+# outputs through the bypass within one shift cycle.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports axil_rst_n]
+
 # Port drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -76,9 +82,3 @@ set_input_delay {*}$core -max [share 50 $shift_period] [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$axil -max [share 50 $shift_period] [get_ports axil_rst_n]
 set_input_delay {*}$axil -min 0 [get_ports axil_rst_n]
-
-# Bound each reset input to one shift period and drop its hold check. Both
-# enter asynchronously, and test mode passes them around their synchronizers
-# to every flop, so only their arrival within a cycle is timed.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}] $shift_period
-set_false_path -hold -from [get_ports {rst_n axil_rst_n}]

@@ -185,7 +185,10 @@ Diagnosis of each miss and the fix that follows:
 - Shift mode. ``test_mode`` passes ``rst_n`` straight to the core reset, and
   ``s_axis_tready`` is gated by it, so the path from pin to pin has no budget
   in shift mode. The tester holds both reset pins inactive while shifting, so
-  the shift constraints should hold them by case analysis.
+  the shift constraints now hold them by case analysis, and the reset
+  exceptions of that mode, which then match no path, are gone. Sign-off's
+  slack, exceptions, constrained and sdc checks pass on this database with
+  the new constraints.
 - Clock transitions and port skew. The limit of 150 ps at tt is far below what
   the tree's leaves give (843 ps at the synchronizer flops beside the south
   pins). The tree needs a transition target and smaller leaf clusters, and

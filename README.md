@@ -26,8 +26,8 @@ typical-only models, so those figures are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| sign-off, rev A | SIGNOFF PASS | whole run on the r07 GDS in both modes at ss, tt and ff: 23 checks pass, among them DRC, LVS, routing, equivalence, gate-level simulation, crossings, power and IR; placement (taps), antenna, slack (shift mode), clocks and electrical miss, each listed with its figure. Not signed off | `signoff/pending`, [r07](runs/r07_first_routed_signoff.rst) |
-| core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | setup +0.427 ns (ss), hold +0.088 ns (ff) in the functional mode; in shift mode one path misses by 11.1 ns (pending) | sign-off `slack` |
+| sign-off, rev A | SIGNOFF PASS | whole run on the r07 GDS in both modes at ss, tt and ff: 23 checks pass, among them DRC, LVS, routing, equivalence, gate-level simulation, crossings, power and IR; placement (taps), antenna, clocks and electrical miss, each listed with its figure in `signoff/pending`. Slack also missed in shift mode, on the reset bypass, and passes on the same database since the shift constraints hold the reset pins; record needed its first record file, now `runs/signoff.csv`. Not signed off | `signoff/pending`, [r07](runs/r07_first_routed_signoff.rst) |
+| core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | setup +0.427 ns (ss), hold +0.088 ns (ff); shift mode passes with the reset pins held | sign-off `slack` |
 | core clock at 12.7 ns (rev B estimate) | met after at most three ECO rounds touching at most 3% of instances | routed and extracted at 12.7 ns with 0.381 ns: setup +1.695 ns (ss), hold +0.003 ns (ff), no failing endpoint, so no instance to touch for the flow's own timing | `make routed-timing`, [r07](runs/r07_first_routed_signoff.rst) |
 | global routing | no overflow | 0 | [r07](runs/r07_first_routed_signoff.rst) |
 | detailed routing | no violation | 0 after 13 iterations and five antenna rounds | [r07](runs/r07_first_routed_signoff.rst) |
@@ -71,20 +71,18 @@ Closed:
 
 Open (the design is not signed off):
 
-- Sign-off of rev A misses six checks, each listed in `signoff/pending` with
+- Sign-off of rev A misses four checks, each listed in `signoff/pending` with
   its figure and cause: 22 cells over 15 um from a tap beside the column gap;
   2 SRAM address nets over the antenna ratio; 2,485 pins over the 0.5 ns
   transition at ss (1,508 of them under 0.55 ns, the worst on the clock
   gates' `test_mode` input, which the flow never buffers since it holds the
-  net constant); the reset bypass path from `rst_n` to `s_axis_tready` in
-  shift mode (-11.1 ns), which the shift constraints do not cut; port skew of
+  net constant); port skew of
   0.512 ns on `clk` (limit 0.5); and clock transitions of up to 843 ps at tt
   on 300 register clock pins (limit 150 ps).
 - The fixes for the next run, in the flow where the cause is upstream: rows
   cut across the column gap (committed after r07, in CI, not yet routed),
-  repair with a transition margin and `test_mode` free in the flow, the reset
-  pins held inactive in the shift constraints, a clock tree with a transition
-  target, and more protection on the SRAM address nets; then a scripted ECO
+  repair with a transition margin and `test_mode` free in the flow, a clock
+  tree with a transition target, and more protection on the SRAM address nets; then a scripted ECO
   stage on the routed database for what is left.
 - Rev B: the timing ECO rounds on rev A's routed database, with their own
   sign-off configuration (`signoff/mistley_frm_revb.toml` so far only gives
