@@ -20,9 +20,9 @@ congestion map of its global route [runs/congestion.png](runs/congestion.png).
 ## Targets and results
 
 The figures come from run r07, built from commit `b3d76ee` (flow) with the RTL
-frozen at commit `64799ad`, and from the whole sign-off run of its GDS with the configuration of commit
-`8be7c4a`. Paths through the SRAMs and the SRAM power rest on
-typical-only models, so those figures are estimates.
+frozen at commit `64799ad`, and from the whole sign-off run of its GDS with the
+configuration of commit `8be7c4a`. Paths through the SRAMs and the SRAM power
+rest on typical-only models, so those figures are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -76,14 +76,14 @@ Open (the design is not signed off):
   2 SRAM address nets over the antenna ratio; 2,485 pins over the 0.5 ns
   transition at ss (1,508 of them under 0.55 ns, the worst on the clock
   gates' `test_mode` input, which the flow never buffers since it holds the
-  net constant); port skew of
-  0.512 ns on `clk` (limit 0.5); and clock transitions of up to 843 ps at tt
-  on 300 register clock pins (limit 150 ps).
+  net constant); port skew of 0.512 ns on `clk` (limit 0.5); and clock
+  transitions of up to 843 ps at tt on 300 register clock pins (limit
+  150 ps).
 - The fixes for the next run, in the flow where the cause is upstream: rows
   cut across the column gap (committed after r07, in CI, not yet routed),
   repair with a transition margin and `test_mode` free in the flow, a clock
-  tree with a transition target, and more protection on the SRAM address nets; then a scripted ECO
-  stage on the routed database for what is left.
+  tree with a transition target, and more protection on the SRAM address
+  nets; then a scripted ECO stage on the routed database for what is left.
 - Rev B: the timing ECO rounds on rev A's routed database, with their own
   sign-off configuration (`signoff/mistley_frm_revb.toml` so far only gives
   power and IR drop at 12.7 ns) and the `[frozen]` table.
@@ -100,8 +100,8 @@ Known limits and weaknesses:
 - The registers behind the `s_axis_*` and `rad_*` ports sit behind logic, so
   neither the placement step nor `make check-floorplan` holds them to their
   pins (review R3-4).
-- The clock figures of `make check-clocks` and the IR drop of sign-off feed
-  the block over its own met5 pins, and leave out the drop above the block.
+- Sign-off feeds the block's grid over its own met5 pins, so its IR drop
+  leaves out the drop above the block.
 
 ## Using the repository
 
