@@ -83,3 +83,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_egress_words_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: 48% utilization of a 4:3 core, unchanged for rev B
+[[goal]]
+figure = "die_area_um2"
+min = 6196000
+max = 6197500
