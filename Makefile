@@ -28,7 +28,8 @@ VIEW_INPUTS := flow/sram_views.py
 SYNTH_INPUTS := flow/config.mk flow/synth.mk flow/func.sdc $(wildcard design.json)
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk flow/floorplan.tcl flow/floorplan.py flow/tapcell.tcl flow/pdn.tcl \
                     flow/scan_replace.tcl
-GLOBAL_PLACE_INPUTS := flow/config.mk flow/place.mk flow/post_global_place.tcl flow/pin_registers.tcl flow/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS := flow/config.mk flow/place.mk flow/post_global_place.tcl flow/pin_registers.tcl flow/sram_pin_buffers.tcl \
+                       flow/scan_stitch.tcl
 PLACE_INPUTS := flow/config.mk flow/place.mk flow/connect_supplies.tcl flow/conb_padding.tcl
 
 # Write a key file from the hash of files and settings, only when it changes.
@@ -190,6 +191,6 @@ image:
 	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(BUILD)/platform/*.lef)"
 	rm $(IMAGE_PNG:.png=.def) $(OUT)/image_def.tcl
 
-include flow/backend.mk
+include flow/backend.mk eco/eco.mk flow/handoff.mk
 
 FORCE:

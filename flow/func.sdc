@@ -12,26 +12,41 @@ proc share {percent period} {
     return [format %.3f [expr {$percent * $period / 100.0}]]
 }
 
+# Setup uncertainty: 3% of the period, and never below the specification's
+# least figures, 0.396 ns on clk and 0.792 ns on axil_clk (3% of the rev A
+# periods). Both revisions keep those: at 12.7 ns they stand 15 and 30 ps
+# above 3% of the faster periods.
+proc setup_uncertainty {period least} {
+    return [format %.3f [expr {max(0.03 * $period, $least)}]]
+}
+
 # Core clock
 create_clock -name clk -period $clk_period [get_ports clk]
-set_clock_uncertainty -setup [share 3 $clk_period] [get_clocks clk]
+set_clock_uncertainty -setup [setup_uncertainty $clk_period 0.396] [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # AXI4-Lite clock
 create_clock -name axil_clk -period $axil_period [get_ports axil_clk]
-set_clock_uncertainty -setup [share 3 $axil_period] [get_clocks axil_clk]
+set_clock_uncertainty -setup [setup_uncertainty $axil_period 0.792] [get_clocks axil_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks axil_clk]
 
 # Hold scan and test off in functional operation. The scan flops' shift
 # inputs are still timed, so repair mends their hold with these held. The
-# flow leaves the scan enable free and untimed instead, because a held net
-# gets no slew, and repair would then leave its tree to 5,000 flops unbuffered.
+# flow leaves both controls free and untimed instead, because a held net
+# gets no slew, and repair would then leave the scan enable's tree to 5,000
+# flops and the test mode's tree to the clock gates unbuffered (2.87 ns at ss
+# in run r07). With test_mode free, each reset pin reaches every register of
+# its domain through the scan bypass of its synchronizer; sign-off holds
+# test_mode low in this mode and each reset pin inactive in shift mode, so the
+# flow leaves the reset pins untimed too (their synchronizers stand beside
+# the pins, see flow/pin_registers.tcl).
 if {[info exists ::env(MISTLEY_FLOW)]} {
-    set_false_path -from [get_ports scan_en]
+    set_false_path -from [get_ports {scan_en test_mode}]
+    set_false_path -from [get_ports {rst_n axil_rst_n}]
 } else {
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
 }
-set_case_analysis 0 [get_ports test_mode]
 
 # Port drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]

@@ -58,6 +58,24 @@ proc register_driving {net depth} {
     return NULL
 }
 
+# Whether an input port other than a clock, reset or test control reaches
+# a register's data pin through logic alone. In run r07 the tdm_ready
+# register, held at its pin on the north edge, left 0.18 ns at 12.7 ns on the
+# path from rad_ready on the east edge.
+proc fed_by_input_port {register} {
+    set data [get_pins -quiet [$register getName]/D]
+    if {$data eq ""} {
+        return 0
+    }
+    foreach start [all_fanin -to $data -startpoints_only -flat] {
+        if {[get_ports -quiet [get_full_name $start]] ne ""
+            && ![regexp {^(clk|axil_clk|rst_n|axil_rst_n|scan_en|test_mode|scan_in)} [get_full_name $start]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Put an instance at a point, kept inside the core
 proc move_to {inst x y} {
     set core [[ord::get_db_block] getCoreArea]
@@ -118,6 +136,12 @@ foreach bterm [$block getBTerms] {
     } else {
         set registers [register_driving $net 0]
         if {$registers eq "NULL"} {
+            set registers {}
+        } elseif {[fed_by_input_port $registers]} {
+            # Leave it where global placement put it, between its logic and
+            # the pin: its input side starts at a port's budget, and its
+            # output side has the output budget's whole remainder
+            puts "pin_registers: [$registers getName] left in place, fed from an input port"
             set registers {}
         }
     }

@@ -21,3 +21,12 @@ export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 
 # Pad the tie cells before each legalization
 export PRE_DETAIL_PLACE_TCL = $(MISTLEY_FLOW)/conb_padding.tcl
+# Buffer an SRAM address pin whose driver stands further away than this
+# (flow/sram_pin_buffers.tcl, after global placement)
+export MISTLEY_SRAM_PIN_REACH_UM = 100
+
+# Repair transitions and loads to 85% of their limits: sign-off's extracted
+# wires read slightly more load than the flow's estimates, and in run r07
+# 1,508 pins lay within 10% over the 0.5 ns limit
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15

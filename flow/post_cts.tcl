@@ -54,9 +54,56 @@ foreach entry $::mistley_sram_clock_pins {
     if {$best_net eq ""} {
         error "post_cts: no register leaf of $root_name found for $inst_name/$pin_name"
     }
-    $iterm connect $best_net
-    puts [format "post_cts: %s/%s on %s, nearest register %.1f um away" $inst_name $pin_name \
-        [$best_net getName] [expr {$best_distance / 1000.0}]]
+    set best_um [expr {$best_distance / 1000.0}]
+    if {$best_um <= $::env(MISTLEY_SRAM_CLOCK_REACH_UM)} {
+        $iterm connect $best_net
+        puts [format "post_cts: %s/%s on %s, nearest register %.1f um away" $inst_name $pin_name \
+            [$best_net getName] $best_um]
+        continue
+    }
+    # Drive a far pin from a buffer of its own beside the macro, hung on the
+    # net above that leaf, so that it takes the leaf's stage count. In run
+    # r07 the write clocks hung straight on leaves over 400 um away, and the
+    # long wires took those leaves' registers to 0.6 ns at tt.
+    set leaf_driver ""
+    foreach leaf_iterm [$best_net getITerms] {
+        if {[$leaf_iterm isOutputSignal]} {
+            set leaf_driver [$leaf_iterm getInst]
+        }
+    }
+    set parent ""
+    foreach input [$leaf_driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set parent [$input getNet]
+        }
+    }
+    if {$parent eq ""} {
+        error "post_cts: no net above [$best_net getName] for $inst_name/$pin_name"
+    }
+    $iterm connect $parent
+    set box [[$block findInst $inst_name] getBBox]
+    set edges [list [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - 6000}] $y] \
+                    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + 3000}] $y] \
+                    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - 6000}]] \
+                    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + 3000}]]]
+    set nearest inf
+    foreach {gap point} $edges {
+        if {$gap < $nearest} {
+            set nearest $gap
+            set spot $point
+        }
+    }
+    set sram_clock_pin {}
+    foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+        if {[get_property $pin name] eq $pin_name} {
+            lappend sram_clock_pin $pin
+        }
+    }
+    insert_buffer -load_pins $sram_clock_pin -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+        -location [list [ord::dbu_to_microns [lindex $spot 0]] [ord::dbu_to_microns [lindex $spot 1]]] \
+        -buffer_name sram_clock_buffer -net_name sram_clock_net
+    puts [format "post_cts: %s/%s on a buffer of its own from %s, nearest register %.1f um away" \
+        $inst_name $pin_name [$parent getName] $best_um]
 }
 
 # Drive each clock from a buffer at its pin. The tree's root stands at the
@@ -71,6 +118,60 @@ foreach clock [all_clocks] {
             -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name ${name}_pin_buffer -net_name ${name}_pin
+    }
+}
+
+# Repeat a long wire from a pin buffer to a single root every 400 um. The
+# AXI4-Lite root stands at the centre of its registers, about 1 mm from its
+# pin, and in run r07 that one wire took 46 antenna diodes and brought a
+# transition of 0.48 ns at ss to the root.
+set repeat_um 400.0
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set name [get_full_name $source]
+        # The pin buffer, whose name the tool gives a suffix
+        set driver [[lindex [lmap iterm [[[$block findBTerm $name] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }] 0] getInst]
+        set net [[$driver findITerm X] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set load [lindex $loads 0]
+        lassign [[$driver findITerm X] getAvgXY] found x0 y0
+        lassign [$load getAvgXY] found x1 y1
+        set x0 [ord::dbu_to_microns $x0]
+        set y0 [ord::dbu_to_microns $y0]
+        set x1 [ord::dbu_to_microns $x1]
+        set y1 [ord::dbu_to_microns $y1]
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set count [expr {int(ceil($length / $repeat_um)) - 1}]
+        set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        # From the root back towards the pin, along the route's two legs
+        for {set step 1} {$step <= $count} {incr step} {
+            set along [expr {$length * (1.0 - double($step) / ($count + 1))}]
+            set leg [expr {abs($x1 - $x0)}]
+            if {$along <= $leg} {
+                set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+                set y $y0
+            } else {
+                set x $x1
+                set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $leg)}]
+            }
+            insert_buffer -load_pins $load_pin -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+                -location [list $x $y] -buffer_name ${name}_repeater_$step -net_name ${name}_repeated_$step
+            set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load_pin] \
+                -filter "direction==output"]]
+            set load_pin [get_pins -of_objects $repeater -filter "direction==input"]
+        }
+        puts [format "post_cts: %s, %.0f um from pin buffer to root, %d repeaters" $name $length $count]
     }
 }
 
@@ -110,11 +211,6 @@ foreach corner $::env(CORNERS) {
 # arrival of the tree
 read_sdc $::env(MISTLEY_SDC)
 
-# Repair against the rev B setup uncertainty, which is above 3% of the
-# rev B period, so that rev A leaves the ECO only what routing moves
-foreach {clock uncertainty} $::env(MISTLEY_SETUP_UNCERTAINTY) {
-    set_clock_uncertainty -setup $uncertainty [get_clocks $clock]
-}
 set_propagated_clock [all_clocks]
 
 # Report timing before repair

@@ -3,6 +3,9 @@
 # Move the registers at ports and SRAM outputs beside their pins
 source $::env(MISTLEY_FLOW)/pin_registers.tcl
 
+# Buffer the SRAM address pins against antenna damage
+source $::env(MISTLEY_FLOW)/sram_pin_buffers.tcl
+
 # Stitch the scan chains by location
 source $::env(MISTLEY_FLOW)/scan_stitch.tcl
 

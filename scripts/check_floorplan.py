@@ -161,6 +161,33 @@ def register_driving(net, buffers):
     return None
 
 
+# Whether an input port other than a clock, reset or test control reaches a
+# register's data pin through logic alone; flow/pin_registers.tcl leaves such
+# an output register where global placement put it
+def fed_by_input_port(register, limit=20000):
+    data = next((iterm for iterm in register.getITerms() if iterm.getMTerm().getName() == "D"), None)
+    if data is None or data.getNet() is None:
+        return False
+    pending, seen = [data.getNet()], set()
+    while pending:
+        net = pending.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        if len(seen) > limit:
+            raise RuntimeError(f"fan-in of {register.getName()} passes {limit} nets")
+        if any(bterm.getIoType() == "INPUT" and not re.match(CLOCK_RESET_TEST_PORTS, bterm.getName())
+               for bterm in net.getBTerms()):
+            return True
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if not iterm.isOutputSignal() or is_flop(inst.getMaster()) or inst.getMaster().isBlock():
+                continue
+            pending += [other.getNet() for other in inst.getITerms()
+                        if other.isInputSignal() and other.getNet() is not None]
+    return False
+
+
 # Manhattan distance from a pin's centre to a cell's centre
 def distance(database, pin, inst):
     box = inst.getBBox()
@@ -333,6 +360,12 @@ def check_port_registers(database, block):
             registers = registers_on(bterm.getNet(), 3)
         else:
             registers = [register for register in [register_driving(bterm.getNet(), 3)] if register is not None]
+            fed = [register for register in registers if fed_by_input_port(register)]
+            for register in fed:
+                print(f"check_floorplan: note {name} register {register.getName()} is fed from an input port, "
+                      f"so it stands between its logic and the pin and is not checked")
+            fed_names = {register.getName() for register in fed}
+            registers = [register for register in registers if register.getName() not in fed_names]
         if not registers:
             group["unregistered"].append(name)
         group["reaches"] += [(distance(database, bterm.getBBox(), register), f"{name} to {register.getName()}")

@@ -1,0 +1,1 @@
+# Timing ECO stages
