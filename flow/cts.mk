@@ -23,3 +23,10 @@ export HOLD_SLACK_MARGIN = 0.15
 # An SRAM clock pin further than this from the nearest register leaf gets a
 # buffer of its own (post_cts.tcl)
 export MISTLEY_SRAM_CLOCK_REACH_UM = 100
+
+# A leaf with more registers than this, or spread wider (half perimeter), is
+# shared after the builder among copies of its buffer, and a register further
+# than half the span from a branch buffer gets a copy of it (post_cts.tcl).
+# Eight registers keep a gated tree's leaves under 0.15 ns at tt.
+export MISTLEY_LEAF_SINKS = 8
+export MISTLEY_LEAF_SPAN_UM = 150

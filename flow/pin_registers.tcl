@@ -67,7 +67,7 @@ proc fed_by_input_port {register} {
     if {$data eq ""} {
         return 0
     }
-    foreach start [all_fanin -to $data -startpoints_only -flat] {
+    foreach start [get_fanin -to $data -startpoints_only -flat] {
         if {[get_ports -quiet [get_full_name $start]] ne ""
             && ![regexp {^(clk|axil_clk|rst_n|axil_rst_n|scan_en|test_mode|scan_in)} [get_full_name $start]]} {
             return 1

@@ -30,9 +30,108 @@ proc mistley_register_leaves {root} {
     return $leaves
 }
 
+# Split a group of register clock pins by halves across its longer side
+# until each part holds at most max_sinks within max_span um (half perimeter)
+proc mistley_split_group {group max_sinks max_span} {
+    set xs [lmap entry $group { lindex $entry 1 }]
+    set ys [lmap entry $group { lindex $entry 2 }]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {[llength $group] <= $max_sinks && $width + $height <= $max_span} {
+        return [list $group]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $group]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [mistley_split_group [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+                   [mistley_split_group [lrange $sorted $half end] $max_sinks $max_span]]
+}
+
+# Split a spread leaf among copies of its buffer, each at the centre of its
+# part and fed from the same net, so that the stage count stays. The builder
+# stops dividing a tree at 15 registers whatever their spread, and in run r07
+# the AXI4-Lite leaves held 10 to 20 registers along 0.5 mm of the west and
+# south edges, at up to 843 ps at tt.
+set block [ord::get_db_block]
+set split_leaves 0
+set split_buffers 0
+foreach clock_net [$block getNets] {
+    if {[$clock_net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set group {}
+    set other_loads 0
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] ne "CLK" || [regexp {clkp_|dlclkp} [$master getName]]} {
+            incr other_loads
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend group [list [$iterm getInst] $x $y]
+    }
+    # Nets of clock buffers with registers on them
+    if {$driver eq "" || ![llength $group]} continue
+    if {![regexp {__clkbuf_} [[$driver getMaster] getName]]} continue
+    set parts [mistley_split_group $group $::env(MISTLEY_LEAF_SINKS) $::env(MISTLEY_LEAF_SPAN_UM)]
+    lassign [$driver getLocation] driver_x driver_y
+    # A buffer that drives other buffers too keeps the registers near it,
+    # and a far one gets a copy (the builder hangs single registers on
+    # branch nets, up to 0.7 ns at tt in run r08's first tree)
+    set keep_first [expr {!$other_loads}]
+    if {$other_loads} {
+        set far_parts {}
+        foreach part $parts {
+            set reach 0
+            foreach entry $part {
+                set reach [expr {max($reach, abs([lindex $entry 1] - $driver_x) + abs([lindex $entry 2] - $driver_y))}]
+            }
+            if {$reach > $::env(MISTLEY_LEAF_SPAN_UM) * 500} {
+                lappend far_parts $part
+            }
+        }
+        set parts $far_parts
+    }
+    if {![llength $parts] || ($keep_first && [llength $parts] < 2)} continue
+    set parent [[$driver findITerm A] getNet]
+    incr split_leaves
+    set first $keep_first
+    foreach part $parts {
+        set cx [expr {round(([tcl::mathop::+ {*}[lmap entry $part { lindex $entry 1 }]]) / [llength $part])}]
+        set cy [expr {round(([tcl::mathop::+ {*}[lmap entry $part { lindex $entry 2 }]]) / [llength $part])}]
+        if {$first} {
+            # Keep the first part on the leaf's own buffer, moved to its centre
+            $driver setLocation $cx $cy
+            set first 0
+            continue
+        }
+        incr split_buffers
+        # Buffer the part below the leaf, then feed that buffer from the
+        # leaf's own input net, beside the leaf buffer rather than below it
+        set pins [lmap entry $part { get_pins [[lindex $entry 0] getName]/CLK }]
+        insert_buffer -load_pins $pins -buffer_cell [[$driver getMaster] getName] \
+            -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
+            -buffer_name clock_leaf_copy -net_name clock_leaf_copy_net
+        set copy ""
+        foreach iterm [[[[lindex $part 0 0] findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set copy [$iterm getInst]
+            }
+        }
+        set input [$copy findITerm A]
+        $input disconnect
+        $input connect $parent
+    }
+}
+global_connect
+puts "post_cts: $split_leaves spread leaves shared among $split_buffers more copies of their buffers"
+
 # Hang each SRAM clock pin on the leaf net of the nearest register of its
 # clock, so that the macro is clocked with the registers beside it
-set block [ord::get_db_block]
 set leaves [dict create]
 foreach entry $::mistley_sram_clock_pins {
     lassign $entry inst_name pin_name root_name

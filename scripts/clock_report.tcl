@@ -5,26 +5,29 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 puts "clocks: reading $::env(CLOCK_ODB) at the $::env(CORNERS) corner"
 read_db $::env(CLOCK_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_SDC)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Extract a routed database with the kit's rules for this corner, and
 # estimate any other from its placement
 set routed 0
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        set bterm [$block findBTerm [get_full_name $source]]
-        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL" && [[$bterm getNet] getWire] ne "NULL"} {
-            set routed 1
-        }
+foreach name {clk axil_clk} {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL" && [[$bterm getNet] getWire] ne "NULL"} {
+        set routed 1
     }
 }
 if {$routed} {
+    # Extract with the kit's resistance per cut and read the SPEF back:
+    # extract_parasitics alone leaves the timer without the wires
     puts "clocks: extracting with $::env(MISTLEY_RCX_RULES)"
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(MISTLEY_RCX_RULES)
+    set spef [file join $::env(RESULTS_DIR) clocks_$::env(CORNERS).spef]
+    write_spef $spef
+    read_spef $spef
     set parasitics extracted
 } else {
     puts "clocks: no routing on the clock nets, estimating parasitics from placement"
@@ -32,6 +35,9 @@ if {$routed} {
     estimate_parasitics -placement
     set parasitics placement
 }
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
 puts "clocks: session corner=$::env(CORNERS) parasitics=$parasitics clocks=[llength [all_clocks]]"
 
 # Report the skew of timed paths with the constraints' derates
