@@ -18,3 +18,4 @@ to 12.7 ns at rev B by timing ECO.
    reference_model
    protocol_model
    verification
+   integration
