@@ -15,6 +15,27 @@ set_global_routing_layer_adjustment met3-met5 0.1
 create_ndr -name clock_trunk \
     -width {met3 0.6 met4 0.6 met5 1.6} \
     -spacing {met1 0.28 met2 0.28 met3 0.6 met4 0.6 met5 3.2}
+# Half perimeter of a net's pins, in um
+proc mistley_span_um {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
+
+# Trunks shorter than MISTLEY_TRUNK_SPAN_UM keep the default rule: the roots
+# of the gated register-file trees lie in its densest part, and double width
+# there left 100 overflows in run r08's first global route
 set block [ord::get_db_block]
 set queue {}
 foreach clock [all_clocks] {
@@ -42,7 +63,7 @@ while {[llength $queue]} {
             incr sinks
         }
     }
-    if {[llength $branches] && !$sinks} {
+    if {[llength $branches] && !$sinks && [mistley_span_um $net] >= $::env(MISTLEY_TRUNK_SPAN_UM)} {
         assign_ndr -ndr clock_trunk -net [$net getName]
         incr trunks
     }

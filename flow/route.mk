@@ -10,3 +10,6 @@ export SKIP_ANTENNA_REPAIR = 1
 
 # Decap inserted before detailed routing, in pF
 export MISTLEY_DECAP_PF = 500
+
+# Give the double-width clock rule only to trunks of this span or more
+export MISTLEY_TRUNK_SPAN_UM = 200
