@@ -41,6 +41,7 @@ define key
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "make: inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
+.PHONY: test-checks
 .PHONY: all views synth floorplan global-place place timing-report ci ci-place check-floorplan early image model check-xprop check-latency check-clocks check-scan signoff FORCE
 all: place
 
@@ -125,6 +126,13 @@ ci:
 	cd $(REPO) && signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory test-checks
+
+# Tests of the project's own check scripts, each seen to fail on bad input;
+# the frozen-layout test moves a macro in a copy of the floorplan
+test-checks: $(OUT)/floorplan.odb
+	bash $(REPO)/tests/test_area_account.sh
+	bash $(REPO)/tests/test_eco_checks.sh $(OUT)/floorplan.odb $(BUILD)/checks/eco_tests
 
 # Protocol models, outside CI
 model:
