@@ -129,10 +129,11 @@ ci:
 	$(MAKE) --no-print-directory test-checks
 
 # Tests of the project's own check scripts, each seen to fail on bad input;
-# the frozen-layout test moves a macro in a copy of the floorplan
-test-checks: $(OUT)/floorplan.odb
+# the frozen-layout test moves a macro, a clock buffer and a pin in copies of
+# the clock-tree database
+test-checks: $(OUT)/cts.odb
 	bash $(REPO)/tests/test_area_account.sh
-	bash $(REPO)/tests/test_eco_checks.sh $(OUT)/floorplan.odb $(BUILD)/checks/eco_tests
+	bash $(REPO)/tests/test_eco_checks.sh $(OUT)/cts.odb $(BUILD)/checks/eco_tests
 
 # Protocol models, outside CI
 model:
@@ -170,13 +171,16 @@ check-clocks: $(BUILD)/platform/views.done
 	  --clocks clk axil_clk --macros 10 --csv $(CLOCK_CHECKS)/clocks.csv
 
 # Own checks that stand beside the sign-off command
-OWN_CHECKS := check-xprop check-latency check-floorplan check-scan check-clocks routed-timing
+OWN_CHECKS := check-xprop check-latency check-floorplan check-scan check-clocks routed-timing \
+              check-eco-touched check-frozen-layout
 
-# Rebuild to GDS, run the whole sign-off and every own check. A failing own
+# Rebuild rev A to GDS, apply the rev B rounds, build the hand-off views, run
+# the whole sign-off of both revisions and every own check. A failing own
 # check that signoff/pending lists under its name is reported as open.
-signoff: final
+signoff: final revb handoff
 	@status=0; \
 	cd $(REPO) && { signoff run signoff/$(DESIGN).toml -j 8 || status=1; }; \
+	cd $(REPO) && { signoff run signoff/$(DESIGN)_revb.toml -j 8 || status=1; }; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then echo "signoff: $$check passed"; \
 	  elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then echo "signoff: $$check failed, open in signoff/pending"; \

@@ -1,7 +1,7 @@
 # Clock tree, routing and GDS
 
 CTS_INPUTS := flow/config.mk flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS := flow/config.mk flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl \
+ROUTE_INPUTS := flow/config.mk flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/antenna_diodes.tcl \
                 flow/pre_detail_route.tcl
 FINAL_INPUTS := flow/config.mk flow/final.mk flow/fill_layers.py
 
@@ -10,7 +10,7 @@ KLAYOUT_TECH := $(BUILD)/platform/sky130hd.lyt
 RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 FINAL_ARGS := KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) RCX_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 
-.PHONY: cts route final routed-timing layout-image congestion-image
+.PHONY: cts route final routed-timing layout-image congestion-image antenna-rounds
 
 # Clock trees and timing repair
 cts: $(OUT)/cts.odb
@@ -32,9 +32,33 @@ $(OUT)/routed.odb: $(KEYS)/route.key
 	$(ORFS) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $(OUT)/global_routed.odb
 	grep -h -i "total overflow\|GRT-0096" $(LOGS)/5_1_grt.log | tail -n 3 || true
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route
+	$(MAKE) --no-print-directory antenna-rounds
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.sdc $(OUT)/routed.sdc
 	cp $(RESULTS)/5_route.odb $@
+
+# Antenna diodes on the detailed route, each round in a session of its own
+# that starts from the last good database; a failed round keeps the one
+# before. The flow's own rounds after detailed routing stop in the global
+# router (GRT-0183 in run r08), so flow/antenna_diodes.tcl puts the diodes
+# itself and reroutes only their nets.
+ANTENNA_ROUNDS := 1
+antenna-rounds:
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_antenna_0.odb
+	@last=0; for round in $(ANTENNA_ROUNDS); do \
+	  if $(ORFS) run RUN_SCRIPT=$(REPO)/flow/antenna_diodes.tcl ANTENNA_ROUND=$$round \
+	       ANTENNA_START=5_2_route_antenna_$$last.odb ANTENNA_END=$(RESULTS)/5_2_route_antenna_$$round.odb \
+	       RUN_LOG_NAME_STEM=5_2_antenna_$$round > /dev/null 2>&1 \
+	     && grep -q "^antenna_diodes: done" $(LOGS)/5_2_antenna_$$round.log; then \
+	    grep -h "^antenna_diodes:" $(LOGS)/5_2_antenna_$$round.log; last=$$round; \
+	    if grep -q "nothing to repair\|, 0 nets over the ratio after" $(LOGS)/5_2_antenna_$$round.log; then break; fi; \
+	  else \
+	    echo "antenna-rounds: round $$round failed: $$(grep -h "ERROR\|^Error" $(LOGS)/5_2_antenna_$$round.log | head -n 1)"; \
+	    echo "antenna-rounds: keeping round $$last"; break; \
+	  fi; \
+	done; \
+	cp $(RESULTS)/5_2_route_antenna_$$last.odb $(RESULTS)/5_2_route.odb
 
 # Metal fill, final report and GDS with the SRAMs' layout
 final: $(OUT)/final.gds

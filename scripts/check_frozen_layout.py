@@ -1,4 +1,4 @@
-# Frozen macros and supply wires
+# Frozen macros, pins, clock tree and supply wires
 import argparse
 import os
 import sys
@@ -26,6 +26,31 @@ def macros(block):
         if inst.getMaster().isBlock():
             x, y = inst.getLocation()
             placed[inst.getName()] = (inst.getMaster().getName(), x, y, inst.getOrient(), inst.getPlacementStatus())
+    return placed
+
+
+def pins(block):
+    shapes = {}
+    for bterm in block.getBTerms():
+        boxes = []
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                boxes.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        shapes[bterm.getName()] = tuple(sorted(boxes))
+    return shapes
+
+
+def clock_cells(block):
+    placed = {}
+    for net in block.getNets():
+        if net.getSigType() != "CLOCK":
+            continue
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            if iterm.isOutputSignal() and not master.isBlock():
+                x, y = inst.getLocation()
+                placed[inst.getName()] = (master.getName(), x, y, inst.getOrient())
     return placed
 
 
@@ -86,7 +111,7 @@ def compare_supplies(reference, revised):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold a revised layout's macros and supply wires to the reference")
+    parser = argparse.ArgumentParser(description="Hold a revised layout's macros, pins, clock tree and supply wires to the reference")
     parser.add_argument("--reference", required=True, help="database of the frozen revision")
     parser.add_argument("--revised", required=True, help="database after the ECO")
     args = parser.parse_args()
@@ -97,12 +122,22 @@ def main():
     _, revised = read(args.revised)
     print(f"check_frozen_layout: revised {args.revised}")
 
-    # Compare macros, then supply wires
+    # Compare macros, pins, clock tree cells, then supply wires
     reference_macros = macros(reference)
     if not reference_macros:
         print("check_frozen_layout: FAIL the reference has no macros")
         return 1
     failures = compare("macros (name, master, place, orientation, status)", reference_macros, macros(revised))
+    reference_pins = pins(reference)
+    if not reference_pins:
+        print("check_frozen_layout: FAIL the reference has no pins")
+        return 1
+    failures += compare("pins (shapes on each layer)", reference_pins, pins(revised))
+    reference_clocks = clock_cells(reference)
+    if not reference_clocks:
+        print("check_frozen_layout: FAIL the reference has no clock tree cells")
+        return 1
+    failures += compare("clock tree cells (name, master, place, orientation)", reference_clocks, clock_cells(revised))
     failures += compare_supplies(supply_wires(reference), supply_wires(revised))
     print(f"check_frozen_layout: {'pass' if not failures else 'FAIL'}")
     return 1 if failures else 0

@@ -1,0 +1,77 @@
+# Rev A timing ECO edits
+
+# Buffer each SRAM input that breaks the antenna rule beside its pin. The
+# long wire then ends on the buffer's gate, four times the SRAM pin's gate
+# area, since five rounds of diodes did not bring these nets under the ratio.
+set pin_name ""
+set antenna_pins {}
+set stream [open [file join $out ${round}_before_antennas.rpt]]
+foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin_name]} {
+        continue
+    }
+    if {[string match *VIOLATED* $line] && $pin_name ni $antenna_pins} {
+        lappend antenna_pins $pin_name
+    }
+}
+close $stream
+# Look for work at 13.2 ns before touching anything
+lassign [slack_summary slow max] setup_wns
+lassign [slack_summary fast min] hold_wns
+if {$setup_wns >= 0 && $hold_wns >= 0 && [dict size $start_violations] == 0 && ![llength $antenna_pins]} {
+    set nothing_to_do 1
+    progress "$round: no setup, hold, transition, capacitance or antenna miss, nothing to do"
+    return
+}
+
+set buffered 0
+foreach pin_name $antenna_pins {
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+        progress "$round: antenna pin $pin_name is not on a macro, left to diodes"
+        continue
+    }
+    set iterm [$inst findITerm $term]
+    set box [$iterm getBBox]
+    set macro [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[$box xMin] - [$macro xMin] < [$macro xMax] - [$box xMax]} {
+        set x [expr {[$macro xMin] / double($dbu) - 4.0}]
+    } else {
+        set x [expr {[$macro xMax] / double($dbu) + 4.0}]
+    }
+    incr buffered
+    set pin [get_pins "$inst_name/$term"]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list $x $y] -buffer_name eco_antenna_$buffered -net_name eco_antenna_net_$buffered
+}
+count_edits "$buffered SRAM inputs buffered against the antenna ratio"
+
+# Repair the nets that broke the transition or capacitance limit at the
+# start, each with a margin, since the new wires are only estimated from
+# their global routes until they are extracted
+repair_nets $start_violations 20
+count_edits "transitions and capacitance repaired on [dict size $start_violations] nets"
+
+# Leave the clock nets over the limit, since the clock tree stays as built
+set clock_pins 0
+dict for {name net} $start_clock_violations {
+    incr clock_pins [dict get $start_violating_pins $name]
+}
+progress "$round: [dict size $start_clock_violations] clock nets with $clock_pins pins over the limit left as built"
+
+# Repair hold at ff only where it is short of a small margin for the new wires
+repair_timing -hold -hold_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+count_edits "hold repaired"
+
+# Mend any setup miss that the new buffers cost
+lassign [slack_summary slow max] setup_wns
+if {$setup_wns < 0} {
+    repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    count_edits "setup repaired"
+} else {
+    progress [format "%s: no setup miss after the edits (%.3f ns), none repaired" $round $setup_wns]
+}
+report_round edited
