@@ -325,3 +325,109 @@ These figures of the plan were recomputed and held:
 - 184 west pins on a 2,186 um edge
 - a static drop of a few millivolts
 - about 1,300 flops a chain at 20 MHz
+
+A fourth round reviewed the first routed layout, run r07, against its
+sign-off run, and found R4-1 to R4-8. Each was fixed at its cause in run r08,
+or answered with the report that shows why not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R4-1
+     - The flow and sign-off disagreed by 1.3 to 1.8 ns on the same database:
+       the flow gave +1.695 ns at 12.7 ns, sign-off +0.427 ns at 13.2 ns.
+     - high
+     - The flow's routed timing extracted the wires but never read them back
+       (pin loads only), gave the vias no resistance, and read its
+       constraints before the wires were known. It now sets the kit's
+       resistance per cut, writes and reads the SPEF, then reads the
+       constraints. The clock report had the same faults and is fixed too.
+     - the run record "Flow timing against sign-off on r07's database" in
+       ``runs/``: the 20 worst endpoints agree
+       within 1 ps (+0.427 against +0.4266 ns)
+   * - R4-2
+     - The clock trees were stock: 843 ps at tt on 300 register clock pins
+       (limit 150 ps), ``clk`` insertion spread 0.64 ns at ss, port skew
+       0.512 ns (limit 0.5).
+     - high
+     - The trees are designed from the floorplan (:doc:`implementation`,
+       Clock trees): leaves of at most 8 registers within 150 um, shared among
+       copies of their buffer so the stage count stays; far registers and SRAM
+       clock pins on buffers of their own; the pin-to-root wire repeated every
+       400 um; double width on trunks of 200 um or more. The 0.64 ns of r07
+       was measured without wires (R4-1); with placement parasitics the
+       spread of r08 is still above the 0.25 ns aimed at.
+     - run r08, clock-tree stage (placement parasitics): 1 register clock
+       pin over 0.15 ns at tt, against 98 with the builder's own leaves on
+       the same placement of r07; sign-off's clock checks on r08: not yet run
+   * - R4-3
+     - 2,485 pins over the 0.5 ns transition at ss, the worst on ``test_mode``
+       at the clock gates (2.87 ns), which the flow held constant.
+     - high
+     - Repair works to 85% of the transition and load limits
+       (``SLEW_MARGIN`` and ``CAP_MARGIN`` of 15), and the flow leaves
+       ``test_mode`` free with a false path, as ``scan_en`` already was, so
+       that its tree is buffered. With ``test_mode`` free, each reset pin
+       reaches every register through the scan bypass of its synchronizer;
+       the flow leaves the reset pins untimed, as sign-off holds
+       ``test_mode`` low in this mode and each reset pin inactive in shift
+       mode.
+     - run r08: repair after placement found 7,144 transition misses, after
+       global route 1,670; sign-off's transition check on r08: not yet run
+   * - R4-4
+     - Two nets into SRAM ``addr0`` pins stayed over the met4 side-area ratio
+       after five rounds of diodes, since the run-time LEF gives the pin a
+       gate of 0.06 um2.
+     - medium
+     - Every SRAM address pin whose driver lies 100 um or more away gets a
+       ``buf_4`` beside the macro after global placement
+       (``flow/sram_pin_buffers.tcl``, 175 of 176 pins in r08), which takes
+       the long wire on its own gate and leaves the pin a short stub.
+     - run r08: 175 of 176 address pins buffered; sign-off's antenna check
+       on r08: not yet run
+   * - R4-5
+     - 22 cells lay up to 27.6 um from a tap beside the column gap.
+     - medium
+     - The rows across the gap are cut by a row halo of 30 um, so no cell
+       stands there.
+     - ``make check-floorplan`` on r08: 0 rows within the 30 x 10 um halo;
+       sign-off's tap check on r08: not yet run
+   * - R4-6
+     - Paths that rev B cannot fix: the register read across the die (R3-1),
+       and the registers behind ``s_axis_*`` and ``rad_*`` (R3-4).
+     - high
+     - On r07 at 12.7 ns with the locked 0.396 ns (flow timing, now equal to
+       sign-off's) only ``rad_ready`` to ``tdm_ready`` lay within 0.3 ns of
+       failing (+0.177 ns): its register was held at the ``tdm_ready`` pin on
+       the north edge, the far end from ``rad_ready`` on the east edge. An
+       output register whose data an input port reaches through logic is now
+       left between its logic and its pin, where its output side still has
+       the output budget's remainder (``flow/pin_registers.tcl``; 23 such
+       registers). The register read (+1.156 ns), ``s_axis_tready``
+       (+0.589 ns) and the ``s_axis_tvalid`` path (+1.419 ns) had over
+       0.3 ns, so no RTL change was made.
+     - :doc:`implementation`; the run record of r08: ``tdm_ready`` at
+       +1.743 ns after placement (was the worst path); sign-off at 12.7 ns on
+       r08: not yet run
+   * - R4-7
+     - Cell area grew from 0.269 mm2 at synthesis to 0.444 mm2 routed (+65%).
+     - medium
+     - Accounted by cause in the run record "Cell area by cause" in
+       ``runs/``: scan flops 19%,
+       resizing 19%, repair buffers 41%, clock trees 13%, diodes 4%, hold
+       buffers 3%. Repair's repeater chains look twice as dense as the
+       placement estimate needs, but the routed wires gave 2,485 transition
+       misses where the estimate gave 501, so none was removed.
+     - ``scripts/area_account.tcl`` on r07 and r08
+   * - R4-8
+     - The routed picture showed only fill.
+     - low
+     - The picture skips metal fill and fill, decap and tap cells, outlines
+       and labels the macros and draws the grid light.
+     - ``runs/final.png`` of r08

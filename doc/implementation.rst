@@ -61,6 +61,75 @@ takes the read data a fixed number of core cycles later.
 The flow inserts clock gates (``sdlclkp``, through the ``frm_clock_gate``
 wrapper) for the profile table, the class weights and the counter snapshots.
 
+Clock trees
+-----------
+
+The trees are built from the floorplan by the tree builder with the
+settings of ``flow/cts.mk``, and then shaped by ``flow/post_cts.tcl``. The
+plan:
+
+- Transition. The limit is 150 ps at tt on every register clock pin, about
+  240 ps at ss. A ``clkbuf_16`` leaf with 8 registers (15 fF of pins) and up
+  to 150 um of half perimeter (about 45 fF of wire) stays near 100 ps at tt.
+- Leaves. The builder clusters registers in groups of at most 12 within
+  60 um, but it stops dividing a tree at 15 registers whatever their spread,
+  and it hangs single registers on branch nets. After it, a leaf of more than
+  8 registers or over 150 um is shared among copies of its buffer, each at the
+  centre of its part and fed from the leaf's own input net, so that the stage
+  count stays; a register over 75 um from a branch buffer gets a copy too. The
+  AXI4-Lite tree, whose 97 registers stand along the west and south pins, and
+  the 16 gated register-file trees are split this way.
+- SRAM clock pins. The builder would clock the macros on a tree of their own,
+  far ahead of their registers, so their clock pins are taken off before it
+  and hung afterwards on the leaf of the nearest register of their clock. A
+  pin further than 100 um from any register leaf gets a ``clkbuf_8`` of its
+  own beside the macro, fed from the net above that leaf, so that it keeps
+  the leaf's stage count.
+- Trunks. Each clock is driven from a ``clkbuf_16`` at its pin. The wire from
+  there to the tree's root, which stands at the centre of its registers, is
+  repeated every 400 um (1.5 mm and 3 repeaters on ``axil_clk``). Trunks of
+  200 um or more take a rule of double width and spacing on met3 to met5;
+  shorter ones keep the default, since the gated trees' roots lie in the
+  densest part of the register file.
+- Balance. The ``axil_clk`` tree is much shallower, so delay buffers at its
+  root bring its mean register arrival within 0.1 ns of ``clk``'s at ss,
+  because the crossing between the two clocks is timed as one core period.
+- Port registers. The reset synchronizers and the registers at the pins are
+  placed beside their pins before the tree is built, and so take leaves of
+  their own near the pins.
+
+The tree of run r08 after the clock-tree stage, with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``clk``
+     - ``axil_clk``
+   * - registers
+     - 5,166 and 20 SRAM clock pins
+     - 97
+   * - clock buffers
+     - 1,483
+     - 57
+   * - insertion at ss (min, mean, max)
+     - 4.28, 5.02, 5.86 ns
+     - 4.69, 4.95, 5.26 ns
+   * - insertion at ff (min, mean, max)
+     - 1.70, 1.99, 2.34 ns
+     - 1.84, 1.95, 2.08 ns
+   * - register clock pins over 0.15 ns at tt
+     - 1 of 5,183 (0.227 ns)
+     - 0
+
+Of the ``clk`` registers, 90% lie within 0.68 ns of one another at ss (5th to
+95th percentile 4.98 to 5.66 ns), and 98% within 1.23 ns. The spread is the
+builder's: it balances levels, not wire, and the leaves at the far corners of
+the west column arrive last. It is above the 0.25 ns the tree was aimed at.
+An attempt to delay the early leaves with delay cells (753 cells in four
+rounds on r07's placement) left the 1st and 99th percentiles where they were,
+because many early registers hang on branch nets, and was dropped.
+
 Resets
 ------
 

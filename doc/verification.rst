@@ -148,7 +148,10 @@ OpenROAD script ``scripts/clock_report.tcl`` runs once at ss and once at ff,
 each corner in a session of its own, because with both corners loaded the fast
 view gets slow delays. It reads the functional constraints at 13.2 ns with
 propagated clocks. A routed database is extracted with the kit's maximum rules
-at ss and minimum rules at ff, and any other gets placement parasitics.
+at ss and minimum rules at ff, with the kit's resistance per cut, and the SPEF
+is read back before the constraints; any other database gets placement
+parasitics. Before commit ``89f1613`` the extracted wires were never read
+back, so the figures of run r07 count pin loads only.
 ``scripts/check_clocks.py`` then prints the tables, writes
 ``build/checks/clocks/clocks.csv`` and applies the rules. The logs of both
 sessions are kept in the same folder.
@@ -367,6 +370,22 @@ or the skid buffer's select in front of them, and to most ``s_axil_*`` inputs,
      - 14.5 to 33.8 um
      - worst ``s_axil_*`` 31.2 um, ``tdm_*`` 36.5 um, ``acm_*`` 32.8 um
      - passes
+
+
+ECO checks
+~~~~~~~~~~
+
+``scripts/eco_touched.py`` adds up the instances that the rev B rounds touch
+(resized, added, moved or removed), against rev A's instances without fill,
+tap, decap and diode cells, and fails over 3%. ``scripts/check_frozen_layout.py``
+compares rev B's macros (name, place, orientation) and supply wires with rev
+A's, and fails on any difference. ``make test-checks``, part of CI, shows each
+failing on bad input: a round over the cap, a list with a wrong header, a
+missing list, a copy of the floorplan with one macro moved by 10 um, and a
+missing database. It also runs ``tests/test_area_account.sh``, which builds
+small databases and shows ``scripts/area_account.tcl`` failing on an unknown
+master, a cell with no class, a wrong master for a class and an unreadable
+file.
 
 Faults
 ~~~~~~

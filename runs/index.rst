@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one flow run that decided something. Timing is at the flow's
-target of 12.7 ns with 0.381 ns setup uncertainty, ideal clocks before the
+target of 12.7 ns with 0.381 ns setup uncertainty (0.396 ns from r08 on), ideal clocks before the
 clock tree, at ss 1.60 V 100 C for setup and ff 1.95 V -40 C for hold, with
 5% derates and placement parasitics, except where a row says routed. Area is
 cells and macros, and from r07 on includes decap. DRC counts the router's own
@@ -126,9 +126,54 @@ markers.
    * - :doc:`r07_first_routed_signoff`, routed
      - 4
      - GDS and sign-off
-     - +1.695 (routed, extracted)
+     - +1.695 (routed, no wires read back; see the next row)
      - 0.000
      - +0.003
      - 0
      - 0 (router)
      - 3.30
+   * - :doc:`r07_timing_correlation` (r07's database timed again)
+     - 4
+     - routed timing
+     - +0.177 (routed, extracted, 0.396 ns)
+     - 0.000
+     - +0.088
+     -
+     -
+     -
+   * - :doc:`r07_cell_area` (r07's database)
+     - 4
+     - area by cause
+     -
+     -
+     -
+     -
+     -
+     - 0.444 mm2 of cells
+   * - :doc:`r08_designed_trees`, placement
+     - 4
+     - placement
+     - +0.796
+     - 0.000
+     - +0.028
+     -
+     -
+     -
+   * - :doc:`r08_designed_trees`, clock tree
+     - 4
+     - clock tree
+     - +0.613
+     - 0.000
+     - +0.146
+     -
+     -
+     -
+   * - :doc:`r08_designed_trees`, first route
+     - 4
+     - detailed route, lost in antenna repair (GRT-0183)
+     -
+     -
+     -
+     - 0 (100 before the trunk rule change)
+     - 0 (router)
+     -

@@ -19,25 +19,27 @@ congestion map of its global route [runs/congestion.png](runs/congestion.png).
 
 ## Targets and results
 
-The figures come from run r07, built from commit `b3d76ee` (flow) with the RTL
-frozen at commit `64799ad`, and from the whole sign-off run of its GDS with the
-configuration of commit `8be7c4a`. Paths through the SRAMs and the SRAM power
+The sign-off figures come from run r07, built from commit `b3d76ee` (flow) with
+the RTL frozen at commit `64799ad`, and from the whole sign-off run of its GDS
+with the configuration of commit `8be7c4a`; the correlation figures from the
+same database timed at commit `3544b05`; the r08 figures from the flow at
+commit `bdcca9e`. Paths through the SRAMs and the SRAM power
 rest on typical-only models, so those figures are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
 | sign-off, rev A | SIGNOFF PASS | whole run on the r07 GDS in both modes at ss, tt and ff: 23 checks pass, among them DRC, LVS, routing, equivalence, gate-level simulation, crossings, power and IR; placement (taps), antenna, clocks and electrical miss, each listed with its figure in `signoff/pending`. Slack also missed in shift mode, on the reset bypass, and passes on the same database since the shift constraints hold the reset pins; record needed its first record file, now `runs/signoff.csv`. Not signed off | `signoff/pending`, [r07](runs/r07_first_routed_signoff.rst) |
 | core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | setup +0.427 ns (ss), hold +0.088 ns (ff); shift mode passes with the reset pins held | sign-off `slack` |
-| core clock at 12.7 ns (rev B estimate) | met after at most three ECO rounds touching at most 3% of instances | routed and extracted at 12.7 ns with 0.381 ns: setup +1.695 ns (ss), hold +0.003 ns (ff), no failing endpoint, so no instance to touch for the flow's own timing | `make routed-timing`, [r07](runs/r07_first_routed_signoff.rst) |
-| global routing | no overflow | 0 | [r07](runs/r07_first_routed_signoff.rst) |
-| detailed routing | no violation | 0 after 13 iterations and five antenna rounds | [r07](runs/r07_first_routed_signoff.rst) |
+| core clock at 12.7 ns (rev B estimate) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, kept at 12.7 ns) | on r07's database with the flow's corrected routed timing (equal to sign-off's within 1 ps at 13.2 ns): setup +0.177 ns (ss, `rad_ready` to `tdm_ready`), hold +0.088 ns (ff), no failing endpoint | [correlation](runs/r07_timing_correlation.rst) |
+| global routing | no overflow | 0 in r07; 0 in r08 (its first try had 100, from the double-width rule on the gated trees' short roots) | [r07](runs/r07_first_routed_signoff.rst), [r08](runs/r08_designed_trees.rst) |
+| detailed routing | no violation | 0 in r07 after 13 iterations and five antenna rounds; 0 in r08 before its antenna rounds | [r07](runs/r07_first_routed_signoff.rst), [r08](runs/r08_designed_trees.rst) |
 | egress throughput | 1000 words per 1000 cycles | 1000 | bench `+test=workload` |
 | capacity request to acknowledge | 4 cycles or fewer | 3 cycles | `make check-latency` |
 | TDM slot read to egress pin | 5 cycles or fewer | 5 at most (measured, not proved) | `make check-latency` |
 | cells | about 36,000 (ceiling 72,000) | 40,842 at synthesis | [r01](runs/r01_trial_synthesis.rst) |
 | utilization at the floorplan | 48% of a 4:3 core | 48.1%, core 2,850.6 x 2,135.2 um, die 2,871.1 x 2,158.3 um | `make check-floorplan` |
 | static IR drop | 3% per rail | 0.046% at 13.2 ns (135.2 mW) and 0.047% at 12.7 ns (138.7 mW), fed over the block's met5 pins; estimates, as the SRAM power is | sign-off `ir` |
-| clock trees | no limit given | `clk` insertion 2.94 to 3.58 ns at ss, spread 0.64 ns; `axil_clk` 3.27 to 3.30 ns; every SRAM clock pin within 0.5 ns of its capture registers | `make check-clocks` |
+| clock trees | transition 150 ps at tt (sign-off); port skew 0.5 ns | r07: 843 ps at tt on 300 pins, port skew 0.512 ns (sign-off). r08 after the clock-tree stage, placement parasitics: 1 register clock pin over 0.15 ns at tt (0.227 ns); `clk` insertion 4.28 to 5.86 ns at ss, 90% of registers within 0.68 ns; the r07 clock-check figures of 2.94 to 3.58 ns counted pin loads only | `make check-clocks`, `doc/implementation.rst` |
 | scan | every flop on a chain, eight chains | 97 flops on chain 0 (`axil_clk`), 738 on each of chains 1 to 7; a flush passes on the routed netlist | `make check-scan` |
 | bench, coverage, mutants | pass; 90% of lines and branches | pass; 100% of lines, 99.7% of branches; mutants 30 of 30 and 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
 
@@ -56,52 +58,65 @@ review round (R3-1 in `doc/design_review.rst`) asked for none.
 
 Closed:
 
-- Specification, interface and three review rounds (`doc/`), with their fixes.
+- Specification, interface and four review rounds (`doc/`), with their fixes.
 - Murphi models of the capacity-change handshake (`make model`), the Python
   reference model and its trace check.
 - RTL of every unit at full size, frozen; the self-checking testbench in eight
   runs; coverage and mutants in CI.
-- Synthesis, floorplan, grid, scan, placement, clock trees, global and
-  detailed routing, fill and GDS of rev A (run r07), rebuilt by `make final`.
-- The whole sign-off run of rev A in both modes, with every miss listed in
-  `signoff/pending`, and the project's own checks in `make signoff`: scan
-  flush, clock trees, floorplan and registers at their pins, four-state run
-  and latency.
-- IR drop at both periods and the routed timing at 12.7 ns.
+- The flow's routed timing agrees with sign-off: on r07's database the 20
+  worst setup endpoints at ss match within 1 ps (the flow had read no wire
+  back; [record](runs/r07_timing_correlation.rst)).
+- Run r08 of the flow with the fourth review's fixes: designed clock trees
+  (leaves of at most 8 registers within 150 um, SRAM clock pins and far
+  registers on buffers of their own, repeated pin-to-root wires), repair to 85%
+  of the transition and load limits with `test_mode` free, SRAM address pins
+  buffered against antenna damage, rows cut across the column gap, and the
+  `tdm_ready` register left between its logic and its pin. Global route has no
+  overflow and detailed route no violation.
+- The hand-off views of both revisions (`make handoff`, tried on r07) and the
+  integration notes (`doc/integration.rst`).
+- The cell area from synthesis to routing, accounted by cause
+  ([record](runs/r07_cell_area.rst)).
+- Own checks for the ECO rounds (instances touched against the 3% cap; frozen
+  macros, pins, clock-tree cells and supply wires), each seen to fail on bad
+  input in CI (`make test-checks`).
 
-Open (the design is not signed off):
+Open (the design is not signed off, and release 1.0 is not declared):
 
-- Sign-off of rev A misses four checks, each listed in `signoff/pending` with
-  its figure and cause: 22 cells over 15 um from a tap beside the column gap;
-  2 SRAM address nets over the antenna ratio; 2,485 pins over the 0.5 ns
-  transition at ss (1,508 of them under 0.55 ns, the worst on the clock
-  gates' `test_mode` input, which the flow never buffers since it holds the
-  net constant); port skew of 0.512 ns on `clk` (limit 0.5); and clock
-  transitions of up to 843 ps at tt on 300 register clock pins (limit
-  150 ps).
-- The fixes for the next run, in the flow where the cause is upstream: rows
-  cut across the column gap (committed after r07, in CI, not yet routed),
-  repair with a transition margin and `test_mode` free in the flow, a clock
-  tree with a transition target, and more protection on the SRAM address
-  nets; then a scripted ECO stage on the routed database for what is left.
-- Rev B: the timing ECO rounds on rev A's routed database, with their own
-  sign-off configuration (`signoff/mistley_frm_revb.toml` so far only gives
-  power and IR drop at 12.7 ns) and the `[frozen]` table.
-- The hand-off views (LEF, Liberty, netlist, SPEF, SDC) in the Makefile.
+- The whole sign-off of run r08 has not run yet; the figures of the table
+  above that name r07 are the last whole sign-off. Run r07's misses, in
+  `signoff/pending`, are the ones r08 addresses.
+- Antenna repair after detailed routing: the flow's own rounds stop in the
+  global router (`GRT-0183`, heap underflow during 3D maze routing, on the same
+  net with diodes alone and with congestion allowed). `flow/antenna_diodes.tcl`
+  puts the diodes itself and reroutes only their nets; it routed r07's two
+  remaining nets clean, and r08 is its first full run.
+- The clock trees spread more than the 0.25 ns aimed at: at the clock-tree
+  stage of r08, 90% of the `clk` registers lie within 0.68 ns at ss
+  (`doc/implementation.rst`, Clock trees).
+- The rev A ECO stage (`make eco-reva`, `eco/`) is not yet part of
+  `make final`: on r07 its edits, legalization and rerouting of the changed
+  nets work (detailed route 0 violations), but the second detailed route after
+  its antenna repair stops with `DRT-0352` (congested guides).
+- Rev B: `make revb` runs the rounds on rev A's final database at 12.7 ns and
+  writes rev B's; a round with nothing to do keeps the start database. Rev B's
+  sign-off configuration (`signoff/mistley_frm_revb.toml`) has its `[frozen]`
+  table and goals, but rev A's instance count is entered only once rev A is
+  final, and rev B has not been signed off.
 
 Known limits and weaknesses:
 
 - Under overload the class weights hold while a class region takes two
   standard packets, which is true at four classes. The TDM slot latency
   reaches its limit of 5 cycles after `rad_ready` stalls.
-- A register read crosses the die twice in one core cycle (review R3-1). It
-  meets at both periods after routing, and is the first candidate for the
-  rev B ECO.
-- The registers behind the `s_axis_*` and `rad_*` ports sit behind logic, so
-  neither the placement step nor `make check-floorplan` holds them to their
-  pins (review R3-4).
+- A register read crosses the die twice in one core cycle (review R3-1); on
+  r07 at 12.7 ns it had +1.156 ns, over the 0.3 ns that review R4-6 asked.
+- The registers behind the `s_axis_*` and `rad_*` ports sit behind logic
+  (review R3-4); on r07 at 12.7 ns their paths had +0.589 ns and more.
 - Sign-off feeds the block's grid over its own met5 pins, so its IR drop
   leaves out the drop above the block.
+- The Liberty models of the hand-off carry no OCV derate (`write_timing_model`
+  ignores the constraints' derates); `doc/integration.rst` says so.
 
 ## Using the repository
 
@@ -113,15 +128,37 @@ rebuilt from the committed files.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (`make ci`, about 10 minutes): model self-test, lock, design, bench, coverage and mutants, the flow through global placement with its checks, early sign-off |
+| `bash .ci/run` | the test command (`make ci`, about 25 minutes): model self-test, lock, design, bench, coverage and mutants, the flow through global placement with its checks, early sign-off, and the tests of the own check scripts on the clock-tree database (`make test-checks`) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each from the last stage whose inputs changed |
-| `make cts`, `make route`, `make final` | clock trees, routing, fill and GDS, then the routed timing at 12.7 ns |
+| `make cts`, `make route`, `make final` | clock trees, routing with the antenna diodes, fill and GDS, then the routed timing at 12.7 ns with the extracted wires |
+| `make revb` | the rev B ECO rounds at 12.7 ns on rev A's final database, then the touched-instance and frozen-layout checks |
+| `make eco-reva` | the rev A ECO stage on the final database, into `build/mistley_frm_reva_eco/` (open: not yet in `make final`) |
+| `make handoff` | the hand-off views of both revisions, each read back |
 | `make signoff` | everything to GDS, the whole sign-off and the own checks (hours) |
-| `signoff run signoff/mistley_frm_revb.toml --only power,ir` | power and IR drop of rev A's layout at 12.7 ns |
+| `signoff run signoff/mistley_frm_revb.toml` | rev B's sign-off, on the last round's database |
+| `make test-checks` | the tests of the own check scripts, each on bad input |
 | `make check-scan`, `make check-clocks`, `make check-floorplan` | scan flush, clock trees, floorplan and registers at their pins |
 | `make check-xprop`, `make check-latency` | four-state run and latency checks |
 | `make model` | the Murphi models (installs `rumur` if missing) |
 | `python3 -m unittest discover -s model` | reference model self-test |
+
+## Hand-off views
+
+`make handoff` builds the views of rev A at 13.2 ns from
+`build/mistley_frm/final.odb` and of rev B at 12.7 ns from
+`build/mistley_frm_revb/final.odb`, each corner and mode in an OpenROAD
+session of its own, and reads every view back (`make handoff-check`). It
+stops with a message while the rev B database does not exist.
+`doc/integration.rst` describes the pins, supplies, clocks and budgets.
+
+| view | file in `build/handoff/reva/` and `build/handoff/revb/` |
+|---|---|
+| layout | `mistley_frm.gds` |
+| abstract with pins and obstructions | `mistley_frm.lef` |
+| timing models at ss and ff | `mistley_frm_ss.lib`, `mistley_frm_ff.lib` |
+| netlist, without and with supply pins | `mistley_frm.v`, `mistley_frm_supplies.v` |
+| parasitics at ss, tt and ff | `mistley_frm_ss.spef`, `mistley_frm_tt.spef`, `mistley_frm_ff.spef` |
+| constraints of each mode | `mistley_frm_func.sdc`, `mistley_frm_shift.sdc` |
 
 ## Repository
 
@@ -130,7 +167,8 @@ rebuilt from the committed files.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench and SRAM simulation models |
 | `model/` | Python reference model and Murphi models |
-| `flow/` | ORFS settings, SDC by mode, floorplan script, Tcl hooks |
+| `flow/` | ORFS settings, SDC by mode, floorplan script, Tcl hooks, hand-off views |
+| `eco/` | the timing ECO rounds of rev A and rev B |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, implementation, review, verification |
 | `runs/` | run table, run records and layout pictures |
