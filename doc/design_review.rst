@@ -363,9 +363,9 @@ or answered with the report that shows why not.
        400 um; double width on trunks of 200 um or more. The 0.64 ns of r07
        was measured without wires (R4-1); with placement parasitics the
        spread of r08 is still above the 0.25 ns aimed at.
-     - run r08, clock-tree stage (placement parasitics): 1 register clock
-       pin over 0.15 ns at tt, against 98 with the builder's own leaves on
-       the same placement of r07; sign-off's clock checks on r08: not yet run
+     - sign-off on r08: clock transition at tt 287 ps on 1 of 5,263 pins
+       (843 ps on 300 in r07), still a miss; port skew 0.823 ns, worse, and
+       read with 70 nets lacking parasitics (pending)
    * - R4-3
      - 2,485 pins over the 0.5 ns transition at ss, the worst on ``test_mode``
        at the clock gates (2.87 ns), which the flow held constant.
@@ -378,8 +378,9 @@ or answered with the report that shows why not.
        the flow leaves the reset pins untimed, as sign-off holds
        ``test_mode`` low in this mode and each reset pin inactive in shift
        mode.
-     - run r08: repair after placement found 7,144 transition misses, after
-       global route 1,670; sign-off's transition check on r08: not yet run
+     - sign-off on r08: 804 pins over 0.5 ns at ss (2,485 in r07), worst
+       2.53 ns in the register file behind a 307.9 fF load; ``test_mode`` no
+       longer among them (pending)
    * - R4-4
      - Two nets into SRAM ``addr0`` pins stayed over the met4 side-area ratio
        after five rounds of diodes, since the run-time LEF gives the pin a
@@ -389,15 +390,16 @@ or answered with the report that shows why not.
        ``buf_4`` beside the macro after global placement
        (``flow/sram_pin_buffers.tcl``, 175 of 176 pins in r08), which takes
        the long wire on its own gate and leaves the pin a short stub.
-     - run r08: 175 of 176 address pins buffered; sign-off's antenna check
-       on r08: not yet run
+     - sign-off on r08: no SRAM pin over the ratio; 14 other nets are,
+       after one round of diodes, because the flow's own rounds stop in the
+       global router (GRT-0183) (pending)
    * - R4-5
      - 22 cells lay up to 27.6 um from a tap beside the column gap.
      - medium
      - The rows across the gap are cut by a row halo of 30 um, so no cell
        stands there.
-     - ``make check-floorplan`` on r08: 0 rows within the 30 x 10 um halo;
-       sign-off's tap check on r08: not yet run
+     - sign-off on r08: taps pass; ``make check-floorplan``: 0 rows within
+       the 30 x 10 um halo
    * - R4-6
      - Paths that rev B cannot fix: the register read across the die (R3-1),
        and the registers behind ``s_axis_*`` and ``rad_*`` (R3-4).
@@ -412,9 +414,10 @@ or answered with the report that shows why not.
        registers). The register read (+1.156 ns), ``s_axis_tready``
        (+0.589 ns) and the ``s_axis_tvalid`` path (+1.419 ns) had over
        0.3 ns, so no RTL change was made.
-     - :doc:`implementation`; the run record of r08: ``tdm_ready`` at
-       +1.743 ns after placement (was the worst path); sign-off at 12.7 ns on
-       r08: not yet run
+     - r08: ``tdm_ready`` +1.743 ns after placement; routed at 12.7 ns (flow,
+       equal to sign-off) the worst path is now the register read,
+       ``u_regfile/rd_err`` at +0.112 ns (+0.612 ns in sign-off at 13.2 ns),
+       within 0.3 ns: the case stays open for the next run
    * - R4-7
      - Cell area grew from 0.269 mm2 at synthesis to 0.444 mm2 routed (+65%).
      - medium
@@ -424,10 +427,11 @@ or answered with the report that shows why not.
        buffers 3%. Repair's repeater chains look twice as dense as the
        placement estimate needs, but the routed wires gave 2,485 transition
        misses where the estimate gave 501, so none was removed.
-     - ``scripts/area_account.tcl`` on r07 and r08
+     - ``scripts/area_account.tcl`` on r07; on r08 it stops on a repair
+       buffer that hold repair resized to a delay cell, a class it lacks
    * - R4-8
      - The routed picture showed only fill.
      - low
      - The picture skips metal fill and fill, decap and tap cells, outlines
        and labels the macros and draws the grid light.
-     - ``runs/final.png`` of r08
+     - ``runs/final.png`` of r08 (fill hidden)

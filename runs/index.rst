@@ -177,3 +177,12 @@ markers.
      - 0 (100 before the trunk rule change)
      - 0 (router)
      -
+   * - :doc:`r08_designed_trees`, routed
+     - 4
+     - GDS and sign-off
+     - +0.112 (routed, extracted, 0.396 ns); sign-off +0.612 at 13.2 ns
+     - 0.000
+     - -0.040 (sign-off -0.082 at ss)
+     - 0
+     - 0 (router)
+     -

@@ -98,3 +98,89 @@ takes the wires off those nets alone, routes them globally and then in
 detail. On r07's saved route (two nets over the ratio, on SRAM address pins)
 it inserted the two diodes, which found no site within 150 um of the macro
 pins and were placed within 400 um, and the global route ran clean.
+
+Antenna diodes. The route was saved before any antenna round, with 81 nets
+over the ratio. One round of ``flow/antenna_diodes.tcl`` put 108 diodes
+beside 108 pins of those nets, legalized within 50 um, rerouted the 81 nets
+and left 0 routing violations and 14 nets over the ratio.
+
+Routed timing (flow, extracted, 12.7 ns, 0.396 ns): setup +0.112 ns at ss
+(``u_regfile/rd_err``, the register read of review R3-1), then +0.365 ns
+(``u_fragmenter/wr_data[28]``); no failing setup endpoint. Hold -0.082 ns at
+ss and -0.040 ns at ff (TNS -0.149 and -0.122 ns), on the ``din0`` pins of
+bank 1's low SRAM.
+
+Sign-off of rev A on this GDS (``signoff run signoff/mistley_frm.toml -j 8``,
+configuration of commit ``6b1d999``), both modes at ss, tt and ff. Setup at
+13.2 ns: +0.612 ns at ss (``u_regfile/rd_err``), +4.448 ns at ff. The checks::
+
+    PASS  lock, design, size, structure, equiv, bench, coverage, gatesim,
+          grid, macros, corners, power, mutants, constrained, exceptions,
+          sdc, ir
+    FAIL  crossings    3 of 4 items passed
+          fail other/rst_n: rst_n, axil_rst_n: matches no crossing that an
+          earlier entry has not taken
+    OPEN  antenna      fail nets: 14 nets break an antenna rule: net71 on met1
+          at u_axil_reset/stage_n[0]$_DFF_P_/D (ratio 1065.52, at most 400.00)
+    FAIL  placement    4 of 5 items passed
+          fail pending/taps: nothing fails under the pending row
+          mistley_frm:placement:taps: remove the row
+    FAIL  parasitics   fail ss_100C_1v60: 70 of 50627 loaded nets have no or
+          partial parasitics (unrouted or open?): clk_pin7338,
+          clknet_1_0_0_clk_regs, clknet_1_1_1_clk_regs, ...
+    FAIL  electrical   slew/func/ss_100C_1v60: 804 pins over; worst
+          u_regfile/_11725_/C 2.53 ns (at most 0.5); capacitance: 2 pins over,
+          u_regfile/_11724_/Y 307.9 fF (at most 184)
+    FAIL  slack        hold/func/ss_100C_1v60: -0.082125 ns (at least 0),
+          u_fragmenter/wr_data[26]$_DFF_P_/Q to
+          u_packet_buffer/g_bank[1].u_low/u_macro/din0[26]; 3 of 11056
+          endpoints miss
+    OPEN  clocks       port_skew/func/ss_100C_1v60/clk: 0.8231 ns (at most
+          0.5); slew/func/tt_025C_1v80: 286.97 ps (at most 150), 1 of 5263
+          pins over
+
+Before and after, against r07:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r07
+     - r08
+   * - taps
+     - 22 cells up to 27.6 um
+     - pass
+   * - clock transition at tt
+     - 843 ps, 300 pins
+     - 287 ps, 1 pin
+   * - transitions over 0.5 ns at ss
+     - 2,485 pins, worst 2.87 ns
+     - 804 pins, worst 2.53 ns
+   * - antenna
+     - 2 nets
+     - 14 nets
+   * - port skew of ``clk``
+     - 0.512 ns
+     - 0.823 ns
+   * - hold at ff
+     - +0.088 ns
+     - -0.040 ns
+   * - setup at 13.2 ns, ss
+     - +0.427 ns
+     - +0.612 ns
+   * - parasitics
+     - pass
+     - 70 nets partial
+
+Diagnosis, for the next run. Taps and the clock transitions are closed at
+their causes. The crossing failure is the configuration's: the shift-mode
+entry for the reset pins matches nothing since the shift constraints hold
+both reset pins, and it is removed; ``--only crossings`` then passes, 3 of 3
+items, on the same database. The hold misses are on the SRAM write
+data of one macro whose write clock now has a buffer of its own, later than
+the register leaves, and routing added to it after the repair at the clock
+tree. The partial parasitics, the worse port skew and the transition misses
+in the register file were first seen after the antenna reroute and are not
+yet diagnosed; the clock-check insertion figures of this run (3.49 to
+5.28 ns at ss, mean 4.25 ns, against 5.02 ns at the clock-tree stage) read
+low for the same reason, since 70 mostly clock nets lack their wires.

@@ -48,14 +48,6 @@ what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the block answers only OKAY (2'b00) or SLVERR (2'b10), as the interface specification gives, so bit 0 of each response is always 0"
 
-# In shift mode test_mode passes each reset pin straight to its domain, past
-# the synchronizer, so the shift mode takes an entry of its own first
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axil_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers for scan, and the tester holds both reset pins inactive while shifting"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]

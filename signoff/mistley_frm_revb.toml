@@ -1,6 +1,6 @@
-# Rev B: rev A's layout after the timing ECO rounds, at 12.7 ns. Until the
-# rounds land, [files] names rev A's database, so this configuration gives
-# rev A's power and IR drop at the faster clock.
+# Rev B: rev A's routed layout after the timing ECO rounds (eco/), at 12.7 ns.
+# The functional mode reads flow/func.sdc at 12.7 ns, which keeps the locked
+# setup uncertainties of 0.396 ns and 0.792 ns; shift mode is unchanged.
 name = "mistley_frm_revb"
 include = "signoff/mistley_frm.limits.toml"
 design = "design.json"
@@ -16,14 +16,32 @@ vars = { CLK_PERIOD_NS = "12.7" }
 name = "shift"
 sdc = ["flow/shift.sdc"]
 
-# -D stage=4_cts runs the logic checks on an earlier database
-[vars]
-stage = "6_final"
 
 [files]
 synth = "build/flow/results/sky130hd/mistley_frm/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/mistley_frm/base/$stage.odb"
-gds = "build/flow/results/sky130hd/mistley_frm/base/6_final.gds"
+odb = "build/mistley_frm_revb/final.odb"
+gds = "build/mistley_frm_revb/final.gds"
+
+# After rev A sign-off the logic, the ports and pins, the outline and the
+# clock tree are frozen; macros and the grid are compared by
+# scripts/check_frozen_layout.py, and cells may be resized, added or moved
+[frozen]
+start = "build/mistley_frm/final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "rev B is a timing ECO on rev A's signed-off layout: only sizes, buffers and places of cells may change"
+
+# Rev B's own goals: the faster clock, and the instances that all rounds
+# touched within 3% of rev A's instances without fill, tap, decap and diode
+# cells: 50,460 in run r08's final database (make routed-timing), to be
+# taken again from rev A's signed-off database
+[[goal]]
+figure = "period_ns"
+max = 12.7
+
+[[goal]]
+figure = "eco_touched_pct"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 50460"
+max = 3
 
 # The run-time LEFs add the antenna gate area that the kit's LEFs leave out
 [[macro]]
@@ -52,14 +70,6 @@ reason = "no writable register has a bit above 23 (CLASS_MAP holds bits 23:0), s
 what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the block answers only OKAY (2'b00) or SLVERR (2'b10), as the interface specification gives, so bit 0 of each response is always 0"
-
-# In shift mode test_mode passes each reset pin straight to its domain, past
-# the synchronizer, so the shift mode takes an entry of its own first
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axil_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers for scan, and the tester holds both reset pins inactive while shifting"
 
 [[crossing]]
 scheme = "reset"

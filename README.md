@@ -9,38 +9,39 @@ ACM controller switches without losing a fragment. The block is one flat level,
 (75.8 MHz), and rev B raises it to 12.7 ns (78.7 MHz) by timing ECO on rev A's
 routed database. This repository is built with `NUM_CLASSES` = 4.
 
-![Placed layout of run r07](runs/placed.png)
+![Routed layout of run r08](runs/final.png)
 
-The picture shows the placed design of run r07: the packet buffer as two
-columns of four rows west of centre, with the capture registers along the two
-read channels, the two TDM macros at the north edge, and the logic in the east
-region. The routed layout is [runs/final.png](runs/final.png) and the
-congestion map of its global route [runs/congestion.png](runs/congestion.png).
+The picture shows the routed design of run r08, fill hidden: the packet
+buffer as two columns of four SRAM rows west of centre, with the capture
+registers along the read channels, the two TDM macros at the north edge, the
+logic in the east region, and the met4/met5 grid in light grey. The placed
+layout of r07 is [runs/placed.png](runs/placed.png) and the congestion map of
+its global route [runs/congestion.png](runs/congestion.png).
 
 ## Targets and results
 
-The sign-off figures come from run r07, built from commit `b3d76ee` (flow) with
-the RTL frozen at commit `64799ad`, and from the whole sign-off run of its GDS
-with the configuration of commit `8be7c4a`; the correlation figures from the
-same database timed at commit `3544b05`; the r08 figures from the flow at
-commit `bdcca9e`. Paths through the SRAMs and the SRAM power
+The sign-off figures come from run r08, built from commit `de81b9e` (flow)
+with the RTL frozen at commit `64799ad`, and from the whole sign-off run of its
+GDS with the configuration of commit `6b1d999` (the crossings check again after
+the configuration fix of the commit that adds this text); figures marked r07
+come from run r07 (flow `b3d76ee`). Paths through the SRAMs and the SRAM power
 rest on typical-only models, so those figures are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| sign-off, rev A | SIGNOFF PASS | whole run on the r07 GDS in both modes at ss, tt and ff: 23 checks pass, among them DRC, LVS, routing, equivalence, gate-level simulation, crossings, power and IR; placement (taps), antenna, clocks and electrical miss, each listed with its figure in `signoff/pending`. Slack also missed in shift mode, on the reset bypass, and passes on the same database since the shift constraints hold the reset pins; record needed its first record file, now `runs/signoff.csv`. Not signed off | `signoff/pending`, [r07](runs/r07_first_routed_signoff.rst) |
-| core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | setup +0.427 ns (ss), hold +0.088 ns (ff); shift mode passes with the reset pins held | sign-off `slack` |
-| core clock at 12.7 ns (rev B estimate) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, kept at 12.7 ns) | on r07's database with the flow's corrected routed timing (equal to sign-off's within 1 ps at 13.2 ns): setup +0.177 ns (ss, `rad_ready` to `tdm_ready`), hold +0.088 ns (ff), no failing endpoint | [correlation](runs/r07_timing_correlation.rst) |
+| sign-off, rev A | SIGNOFF PASS | whole run on the r08 GDS in both modes at ss, tt and ff: lock, design, size, structure, equivalence, bench, coverage, gate-level simulation, grid, macros, corners, power, IR, mutants, constrained, exceptions and SDC pass; crossings pass after a configuration fix; slack (hold), electrical, antenna, clocks and parasitics miss, each in `signoff/pending` with its figure. Not signed off | `signoff/pending`, [r08](runs/r08_designed_trees.rst) |
+| core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | setup +0.612 ns (ss); hold -0.082 ns (ss) and -0.040 ns (ff) on 3 to 4 SRAM write-data endpoints (r08); r07: +0.427 ns, +0.088 ns | sign-off `slack` |
+| core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, kept at 12.7 ns) | r08 routed, flow timing (equal to sign-off's within 1 ps on r07): setup +0.112 ns (ss, `u_regfile/rd_err`), no failing setup endpoint; hold as at 13.2 ns. No rev B round has run | `make routed-timing`, [correlation](runs/r07_timing_correlation.rst) |
 | global routing | no overflow | 0 in r07; 0 in r08 (its first try had 100, from the double-width rule on the gated trees' short roots) | [r07](runs/r07_first_routed_signoff.rst), [r08](runs/r08_designed_trees.rst) |
-| detailed routing | no violation | 0 in r07 after 13 iterations and five antenna rounds; 0 in r08 before its antenna rounds | [r07](runs/r07_first_routed_signoff.rst), [r08](runs/r08_designed_trees.rst) |
+| detailed routing | no violation | r08: 0 after 24 iterations and after its antenna round (r07: 0 after five antenna rounds); antenna: 14 nets over the ratio (r07: 2) | [r07](runs/r07_first_routed_signoff.rst), [r08](runs/r08_designed_trees.rst) |
 | egress throughput | 1000 words per 1000 cycles | 1000 | bench `+test=workload` |
 | capacity request to acknowledge | 4 cycles or fewer | 3 cycles | `make check-latency` |
 | TDM slot read to egress pin | 5 cycles or fewer | 5 at most (measured, not proved) | `make check-latency` |
 | cells | about 36,000 (ceiling 72,000) | 40,842 at synthesis | [r01](runs/r01_trial_synthesis.rst) |
 | utilization at the floorplan | 48% of a 4:3 core | 48.1%, core 2,850.6 x 2,135.2 um, die 2,871.1 x 2,158.3 um | `make check-floorplan` |
-| static IR drop | 3% per rail | 0.046% at 13.2 ns (135.2 mW) and 0.047% at 12.7 ns (138.7 mW), fed over the block's met5 pins; estimates, as the SRAM power is | sign-off `ir` |
-| clock trees | transition 150 ps at tt (sign-off); port skew 0.5 ns | r07: 843 ps at tt on 300 pins, port skew 0.512 ns (sign-off). r08 after the clock-tree stage, placement parasitics: 1 register clock pin over 0.15 ns at tt (0.227 ns); `clk` insertion 4.28 to 5.86 ns at ss, 90% of registers within 0.68 ns; the r07 clock-check figures of 2.94 to 3.58 ns counted pin loads only | `make check-clocks`, `doc/implementation.rst` |
-| scan | every flop on a chain, eight chains | 97 flops on chain 0 (`axil_clk`), 738 on each of chains 1 to 7; a flush passes on the routed netlist | `make check-scan` |
+| static IR drop | 3% per rail | passes in r08 at 13.2 ns; r07: 0.046% at 13.2 ns (135.2 mW) and 0.047% at 12.7 ns (138.7 mW), fed over the block's met5 pins; estimates, as the SRAM power is | sign-off `ir` |
+| clock trees | transition 150 ps at tt; port skew 0.5 ns (sign-off) | r08: 287 ps on 1 of 5,263 register clock pins (r07: 843 ps on 300); port skew 0.823 ns (r07: 0.512 ns), read with 70 clock nets lacking parasitics | sign-off `clocks`, `doc/implementation.rst` |
+| scan | every flop on a chain, eight chains | 97 flops on chain 0 (`axil_clk`), 738 on each of chains 1 to 7; a flush passes on the routed netlist of r08 | `make check-scan` |
 | bench, coverage, mutants | pass; 90% of lines and branches | pass; 100% of lines, 99.7% of branches; mutants 30 of 30 and 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
 
 ## RTL freeze
@@ -72,9 +73,11 @@ Closed:
   of the transition and load limits with `test_mode` free, SRAM address pins
   buffered against antenna damage, rows cut across the column gap, and the
   `tdm_ready` register left between its logic and its pin. Global route has no
-  overflow and detailed route no violation.
+  overflow and detailed route no violation; setup at 13.2 ns is +0.612 ns in
+  sign-off.
 - The hand-off views of both revisions (`make handoff`, tried on r07) and the
-  integration notes (`doc/integration.rst`).
+  integration notes (`doc/integration.rst`, with r07's figures).
+- The routed picture without fill (`runs/final.png`, r08).
 - The cell area from synthesis to routing, accounted by cause
   ([record](runs/r07_cell_area.rst)).
 - Own checks for the ECO rounds (instances touched against the 3% cap; frozen
@@ -83,9 +86,17 @@ Closed:
 
 Open (the design is not signed off, and release 1.0 is not declared):
 
-- The whole sign-off of run r08 has not run yet; the figures of the table
-  above that name r07 are the last whole sign-off. Run r07's misses, in
-  `signoff/pending`, are the ones r08 addresses.
+- Sign-off of rev A on run r08 misses five checks, each in `signoff/pending`
+  with its figure and cause: hold on the write data of one SRAM (-0.082 ns at
+  ss, -0.040 ns at ff), 804 pins over the 0.5 ns transition at ss and 2 over
+  their load, 14 nets over the antenna ratio, port skew 0.823 ns and one
+  register clock pin at 287 ps at tt, and 70 nets, most of them clock trunks,
+  with partial parasitics. Taps, the clock transitions of r07 and the
+  `test_mode` transitions are closed; the partial parasitics, the worse port
+  skew and the register-file transitions appeared after the antenna reroute
+  and are not yet diagnosed ([r08](runs/r08_designed_trees.rst)).
+- The register read of review R3-1 is within 0.3 ns of failing at 12.7 ns
+  (+0.112 ns), so review case R4-6 stays open.
 - Antenna repair after detailed routing: the flow's own rounds stop in the
   global router (`GRT-0183`, heap underflow during 3D maze routing, on the same
   net with diodes alone and with congestion allowed). `flow/antenna_diodes.tcl`
@@ -99,10 +110,12 @@ Open (the design is not signed off, and release 1.0 is not declared):
   nets work (detailed route 0 violations), but the second detailed route after
   its antenna repair stops with `DRT-0352` (congested guides).
 - Rev B: `make revb` runs the rounds on rev A's final database at 12.7 ns and
-  writes rev B's; a round with nothing to do keeps the start database. Rev B's
-  sign-off configuration (`signoff/mistley_frm_revb.toml`) has its `[frozen]`
-  table and goals, but rev A's instance count is entered only once rev A is
-  final, and rev B has not been signed off.
+  writes rev B's; a round with nothing to do keeps the start database. No
+  round has run on r08 (its hold misses make work for the round, whose
+  transition repair stopped with `RSZ-0074` on r07). Rev B's sign-off
+  configuration (`signoff/mistley_frm_revb.toml`) has its `[frozen]` table and
+  goals, with r08's count of 50,460 instances (fill, tap, decap and diode
+  aside), and has not been run.
 
 Known limits and weaknesses:
 
@@ -115,6 +128,8 @@ Known limits and weaknesses:
   (review R3-4); on r07 at 12.7 ns their paths had +0.589 ns and more.
 - Sign-off feeds the block's grid over its own met5 pins, so its IR drop
   leaves out the drop above the block.
+- `scripts/area_account.tcl` stops on r08's database: hold repair resized a
+  long-wire repair buffer to a delay cell, a class the script lacks.
 - The Liberty models of the hand-off carry no OCV derate (`write_timing_model`
   ignores the constraints' derates); `doc/integration.rst` says so.
 
