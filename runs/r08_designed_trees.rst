@@ -138,6 +138,13 @@ configuration of commit ``6b1d999``), both modes at ss, tt and ff. Setup at
     OPEN  clocks       port_skew/func/ss_100C_1v60/clk: 0.8231 ns (at most
           0.5); slew/func/tt_025C_1v80: 286.97 ps (at most 150), 1 of 5263
           pins over
+    FAIL  routing      3 of 6 items passed
+          fail opens: 70 of 50635 signal nets open: clknet_6_54_0_clk_regs
+          (u_packet_buffer/g_bank[0].u_high/sram_clock_buffer7332/A on li1 at
+          1557.803 1641.860 um does not reach clkbuf_leaf_44_clk_regs/A), ...
+          fail rules/Min_Area/met3: 88 ... clk_pin7338 at 1586.310 66.980 um
+          fail rules/Min_Area/met4: 75 ... axil_clk_repeated_27341 at 859.740
+          537.540 um
 
 Before and after, against r07:
 
@@ -179,8 +186,16 @@ both reset pins, and it is removed; ``--only crossings`` then passes, 3 of 3
 items, on the same database. The hold misses are on the SRAM write
 data of one macro whose write clock now has a buffer of its own, later than
 the register leaves, and routing added to it after the repair at the clock
-tree. The partial parasitics, the worse port skew and the transition misses
-in the register file were first seen after the antenna reroute and are not
-yet diagnosed; the clock-check insertion figures of this run (3.49 to
+tree. The routing check finds 70 clock nets open, with min-area markers on the
+clock pin and repeater nets: these are the 70 nets with partial parasitics.
+The flow's detailed route before the antenna round reported 0 violations, and
+so did the antenna round's; the round reroutes in a session of its own, and
+the router there also rewrites neighbouring wires and clock trunks, which the
+check of r07's test route (one diode net) did not look at. So the antenna
+round of ``flow/antenna_diodes.tcl`` is one suspect; the other is the trunk
+nets that ``flow/post_cts.tcl`` reconnects by hand (the leaf copies and the
+SRAM clock buffers hang on them, and the first open net named is one), under
+the double-width rule. The route of r08 is not valid. The worse port skew and the transition misses in the register
+file may follow from the open clock nets; the clock-check insertion figures of this run (3.49 to
 5.28 ns at ss, mean 4.25 ns, against 5.02 ns at the clock-tree stage) read
 low for the same reason, since 70 mostly clock nets lack their wires.

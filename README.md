@@ -29,7 +29,7 @@ rest on typical-only models, so those figures are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| sign-off, rev A | SIGNOFF PASS | whole run on the r08 GDS in both modes at ss, tt and ff: lock, design, size, structure, equivalence, bench, coverage, gate-level simulation, grid, macros, corners, power, IR, mutants, constrained, exceptions and SDC pass; crossings pass after a configuration fix; slack (hold), electrical, antenna, clocks and parasitics miss, each in `signoff/pending` with its figure. Not signed off | `signoff/pending`, [r08](runs/r08_designed_trees.rst) |
+| sign-off, rev A | SIGNOFF PASS | whole run on the r08 GDS in both modes at ss, tt and ff: lock, design, size, structure, equivalence, bench, coverage, gate-level simulation, grid, macros, corners, power, IR, mutants, constrained, exceptions and SDC pass; crossings pass after a configuration fix; slack (hold), electrical, antenna, clocks, parasitics and routing (70 open clock nets) miss, each in `signoff/pending` with its figure. Not signed off | `signoff/pending`, [r08](runs/r08_designed_trees.rst) |
 | core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | setup +0.612 ns (ss); hold -0.082 ns (ss) and -0.040 ns (ff) on 3 to 4 SRAM write-data endpoints (r08); r07: +0.427 ns, +0.088 ns | sign-off `slack` |
 | core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, kept at 12.7 ns) | r08 routed, flow timing (equal to sign-off's within 1 ps on r07): setup +0.112 ns (ss, `u_regfile/rd_err`), no failing setup endpoint; hold as at 13.2 ns. No rev B round has run | `make routed-timing`, [correlation](runs/r07_timing_correlation.rst) |
 | global routing | no overflow | 0 in r07; 0 in r08 (its first try had 100, from the double-width rule on the gated trees' short roots) | [r07](runs/r07_first_routed_signoff.rst), [r08](runs/r08_designed_trees.rst) |
@@ -92,16 +92,19 @@ Open (the design is not signed off, and release 1.0 is not declared):
   their load, 14 nets over the antenna ratio, port skew 0.823 ns and one
   register clock pin at 287 ps at tt, and 70 nets, most of them clock trunks,
   with partial parasitics. Taps, the clock transitions of r07 and the
-  `test_mode` transitions are closed; the partial parasitics, the worse port
-  skew and the register-file transitions appeared after the antenna reroute
-  and are not yet diagnosed ([r08](runs/r08_designed_trees.rst)).
+  `test_mode` transitions are closed. The routing check finds 70 clock nets
+  open (the same 70 lack parasitics); the suspects are the antenna round that
+  reroutes in a session of its own and the trunks that the clock-tree script
+  reconnects by hand, and r08's route is not valid; the worse
+  port skew and the register-file transitions may follow from them
+  ([r08](runs/r08_designed_trees.rst)).
 - The register read of review R3-1 is within 0.3 ns of failing at 12.7 ns
   (+0.112 ns), so review case R4-6 stays open.
 - Antenna repair after detailed routing: the flow's own rounds stop in the
   global router (`GRT-0183`, heap underflow during 3D maze routing, on the same
   net with diodes alone and with congestion allowed). `flow/antenna_diodes.tcl`
-  puts the diodes itself and reroutes only their nets; it routed r07's two
-  remaining nets clean, and r08 is its first full run.
+  puts the diodes itself and reroutes only their nets; in r08 it left 14 of
+  81 nets over the ratio, and it is one suspect for the 70 open clock nets.
 - The clock trees spread more than the 0.25 ns aimed at: at the clock-tree
   stage of r08, 90% of the `clk` registers lie within 0.68 ns at ss
   (`doc/implementation.rst`, Clock trees).
