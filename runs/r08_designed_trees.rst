@@ -145,6 +145,10 @@ configuration of commit ``6b1d999``), both modes at ss, tt and ff. Setup at
           fail rules/Min_Area/met3: 88 ... clk_pin7338 at 1586.310 66.980 um
           fail rules/Min_Area/met4: 75 ... axil_clk_repeated_27341 at 859.740
           537.540 um
+    FAIL  lvs          10 of 11 items passed
+          fail opens: 70 opens: clk_pin7338 is in 3 pieces, the smallest with
+          delaybuf_4_clk/A (1445.32, 72.08), delaynet_11_clk is in 2 pieces,
+          ... clknet_6_0_0_clk_regs is in 2 pieces
 
 Before and after, against r07:
 
@@ -195,7 +199,10 @@ check of r07's test route (one diode net) did not look at. So the antenna
 round of ``flow/antenna_diodes.tcl`` is one suspect; the other is the trunk
 nets that ``flow/post_cts.tcl`` reconnects by hand (the leaf copies and the
 SRAM clock buffers hang on them, and the first open net named is one), under
-the double-width rule. The route of r08 is not valid. The worse port skew and the transition misses in the register
+the double-width rule. The LVS check finds the same 70 nets in pieces, and all that it names are
+trunks with the double-width rule (110 nets in r08; r07 had the rule on 171
+and passed LVS), which points at the antenna round's session of its own. The
+route of r08 is not valid. The worse port skew and the transition misses in the register
 file may follow from the open clock nets; the clock-check insertion figures of this run (3.49 to
 5.28 ns at ss, mean 4.25 ns, against 5.02 ns at the clock-tree stage) read
 low for the same reason, since 70 mostly clock nets lack their wires.
