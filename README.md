@@ -86,17 +86,17 @@ Closed:
 
 Open (the design is not signed off, and release 1.0 is not declared):
 
-- Sign-off of rev A on run r08 misses five checks, each in `signoff/pending`
-  with its figure and cause: hold on the write data of one SRAM (-0.082 ns at
-  ss, -0.040 ns at ff), 804 pins over the 0.5 ns transition at ss and 2 over
-  their load, 14 nets over the antenna ratio, port skew 0.823 ns and one
-  register clock pin at 287 ps at tt, and 70 nets, most of them clock trunks,
-  with partial parasitics. Taps, the clock transitions of r07 and the
-  `test_mode` transitions are closed. The routing check finds 70 clock nets
-  open (the same 70 lack parasitics); the suspects are the antenna round that
-  reroutes in a session of its own and the trunks that the clock-tree script
-  reconnects by hand, and r08's route is not valid; the worse
-  port skew and the register-file transitions may follow from them
+- Sign-off of rev A on run r08 misses, each in `signoff/pending` with its
+  figure and cause: routing and LVS, with 70 clock nets open, all of them
+  trunks with the double-width rule (the same 70 lack parasitics), so r08's
+  route is not valid; hold on the write data of one SRAM (-0.082 ns at ss,
+  -0.040 ns at ff); 804 pins over the 0.5 ns transition at ss and 2 over
+  their load; 14 nets over the antenna ratio; port skew 0.823 ns and one
+  register clock pin at 287 ps at tt. Taps, the clock transitions of r07 and
+  the `test_mode` transitions are closed. The suspects for the open trunks
+  are the antenna round that reroutes in a session of its own and the trunks
+  that the clock-tree script reconnects by hand; the worse port skew and the
+  register-file transitions may follow from them
   ([r08](runs/r08_designed_trees.rst)).
 - The register read of review R3-1 is within 0.3 ns of failing at 12.7 ns
   (+0.112 ns), so review case R4-6 stays open.
