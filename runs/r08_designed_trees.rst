@@ -145,6 +145,16 @@ configuration of commit ``6b1d999``), both modes at ss, tt and ff. Setup at
           fail rules/Min_Area/met3: 88 ... clk_pin7338 at 1586.310 66.980 um
           fail rules/Min_Area/met4: 75 ... axil_clk_repeated_27341 at 859.740
           537.540 um
+    FAIL  drc          3 of 5 items passed
+          fail rule/m3.6: 88 of 'm3.6 : min. m3 area : 0.240um²'
+          fail rule/m4.4a: 75 of 'm4.4a : min. m4 area : 0.240um²'
+    FAIL  record       16 of 19 items passed
+          fail cell_area_um2: 4.7363e+05, recorded as 4.4428e+05
+          fail excepted_endpoints: 10, recorded as 8
+          fail power_mw: 138.27, recorded as 135.22
+    SIGNOFF FAIL mistley_frm (not signed off): 19 passed; failed: crossings,
+          placement, routing, drc, lvs, parasitics, slack, electrical, record;
+          open: antenna, clocks
     FAIL  lvs          10 of 11 items passed
           fail opens: 70 opens: clk_pin7338 is in 3 pieces, the smallest with
           delaybuf_4_clk/A (1445.32, 72.08), delaynet_11_clk is in 2 pieces,

@@ -29,7 +29,7 @@ rest on typical-only models, so those figures are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| sign-off, rev A | SIGNOFF PASS | whole run on the r08 GDS in both modes at ss, tt and ff: lock, design, size, structure, equivalence, bench, coverage, gate-level simulation, grid, macros, corners, power, IR, mutants, constrained, exceptions and SDC pass; crossings pass after a configuration fix; slack (hold), electrical, antenna, clocks, parasitics, routing and LVS (70 open clock nets, all trunks with the double-width rule) miss, each in `signoff/pending` with its figure. Not signed off | `signoff/pending`, [r08](runs/r08_designed_trees.rst) |
+| sign-off, rev A | SIGNOFF PASS | whole run on the r08 GDS in both modes at ss, tt and ff: lock, design, size, structure, equivalence, bench, coverage, gate-level simulation, grid, macros, corners, power, IR, mutants, constrained, exceptions and SDC pass; crossings pass after a configuration fix; slack (hold), electrical, antenna, clocks, parasitics, routing, LVS and DRC (70 open clock nets, all trunks with the double-width rule, and their min-area markers) miss, and record holds cell area and power to r07's figures; each in `signoff/pending` with its figure. Verdict SIGNOFF FAIL, 19 checks passed. Not signed off | `signoff/pending`, [r08](runs/r08_designed_trees.rst) |
 | core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | setup +0.612 ns (ss); hold -0.082 ns (ss) and -0.040 ns (ff) on 3 to 4 SRAM write-data endpoints (r08); r07: +0.427 ns, +0.088 ns | sign-off `slack` |
 | core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, kept at 12.7 ns) | r08 routed, flow timing (equal to sign-off's within 1 ps on r07): setup +0.112 ns (ss, `u_regfile/rd_err`), no failing setup endpoint; hold as at 13.2 ns. No rev B round has run | `make routed-timing`, [correlation](runs/r07_timing_correlation.rst) |
 | global routing | no overflow | 0 in r07; 0 in r08 (its first try had 100, from the double-width rule on the gated trees' short roots) | [r07](runs/r07_first_routed_signoff.rst), [r08](runs/r08_designed_trees.rst) |
@@ -87,7 +87,8 @@ Closed:
 Open (the design is not signed off, and release 1.0 is not declared):
 
 - Sign-off of rev A on run r08 misses, each in `signoff/pending` with its
-  figure and cause: routing and LVS, with 70 clock nets open, all of them
+  figure and cause: routing, LVS and DRC (163 min-area markers), with 70
+  clock nets open, all of them
   trunks with the double-width rule (the same 70 lack parasitics), so r08's
   route is not valid; hold on the write data of one SRAM (-0.082 ns at ss,
   -0.040 ns at ff); 804 pins over the 0.5 ns transition at ss and 2 over
