@@ -13,3 +13,7 @@ export MISTLEY_DECAP_PF = 500
 
 # Give the double-width clock rule only to trunks of this span or more
 export MISTLEY_TRUNK_SPAN_UM = 200
+
+# Passes of transition and load repair on the final global routes
+# (post_global_route.tcl)
+export MISTLEY_GRT_REPAIR_PASSES = 2
