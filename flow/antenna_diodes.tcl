@@ -4,8 +4,8 @@
 # r08 (GRT-0183, heap underflow during 3D maze routing on
 # u_tdm_store/net790, with diodes alone and with congestion allowed alike).
 # Here a diode goes beside each gate pin over the ratio, only the nets with a
-# new diode lose their wires, the global router routes those nets alone, and
-# the detailed router routes them against the rest.
+# new diode and the clock trunks lose their wires, the global router routes
+# those nets alone, and the detailed router routes them against the rest.
 utl::set_metrics_stage "antennadiodes__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ANTENNA_START) 5_1_grt.sdc
@@ -111,7 +111,21 @@ puts "antenna_diodes: diodes legalized within $limit um"
 check_placement
 global_connect
 
-# Route the nets with a new diode again, and nothing else
+# Route the nets with a new diode again, and the nets with a non-default
+# rule. The detailed router, started on a routed database, reads the stored
+# wires of the double-width clock trunks wrongly and writes them back with
+# segments missing: in run r08, 70 of the 110 trunks came out of this
+# session open (a path of one point where a segment had been), while the
+# detailed router's own output had no such path. Routed afresh here, they
+# come out whole.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [lsearch -exact $nets [$net getName]] < 0} {
+        lappend nets [$net getName]
+        incr ndr_nets
+    }
+}
+puts "antenna_diodes: $ndr_nets nets with a non-default rule routed again"
 foreach name $nets {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
