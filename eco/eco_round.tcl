@@ -395,6 +395,17 @@ dict for {name fields} [touched_cells $start_cells] {
         }
     }
 }
+# The detailed router, started on a routed database, reads the stored wires
+# of nets with a non-default rule wrongly and writes them back with segments
+# missing (run r08's antenna round: 70 of 110 clock trunks open). Once any
+# net is routed again here, those nets are opened and routed afresh too.
+if {[dict size $changed_nets]} {
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
 set opened_clocks 0
 dict for {name net} $changed_nets {
     if {[$net getSigType] eq "CLOCK"} {

@@ -2,7 +2,7 @@
 
 CTS_INPUTS := flow/config.mk flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/config.mk flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/antenna_diodes.tcl \
-                flow/pre_detail_route.tcl
+                flow/antenna_diode_lib.tcl flow/pre_detail_route.tcl flow/post_detail_route.tcl
 FINAL_INPUTS := flow/config.mk flow/final.mk flow/fill_layers.py
 
 # The platform's settings override a design's, so these go on the command line
@@ -32,17 +32,24 @@ $(OUT)/routed.odb: $(KEYS)/route.key
 	$(ORFS) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $(OUT)/global_routed.odb
 	grep -h -i "total overflow\|GRT-0096" $(LOGS)/5_1_grt.log | tail -n 3 || true
-	$(ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route
+	if ! $(ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route; then \
+	  test -f $(RESULTS)/5_2_route_drt.odb || exit 1; \
+	  echo "route: the antenna rounds in the detailed router's session stopped; its route before them goes on"; \
+	  cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb; \
+	fi
+	grep -h "^antenna_diodes:" $(LOGS)/5_2_route.log || true
 	$(MAKE) --no-print-directory antenna-rounds
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.sdc $(OUT)/routed.sdc
 	cp $(RESULTS)/5_route.odb $@
 
-# Antenna diodes on the detailed route, each round in a session of its own
-# that starts from the last good database; a failed round keeps the one
-# before. The flow's own rounds after detailed routing stop in the global
-# router (GRT-0183 in run r08), so flow/antenna_diodes.tcl puts the diodes
-# itself and reroutes only their nets.
+# Antenna diodes on the detailed route, for what the rounds in the detailed
+# router's own session (post_detail_route.tcl) leave: each round in a
+# session of its own that starts from the last good database; a failed round
+# keeps the one before. The flow's own rounds after detailed routing stop in
+# the global router (GRT-0183 in run r08), so flow/antenna_diode_lib.tcl
+# puts the diodes itself and reroutes only their nets, and in a session of
+# its own the clock trunks too.
 ANTENNA_ROUNDS := 1
 antenna-rounds:
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_antenna_0.odb

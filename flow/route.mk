@@ -17,3 +17,9 @@ export MISTLEY_TRUNK_SPAN_UM = 200
 # Passes of transition and load repair on the final global routes
 # (post_global_route.tcl)
 export MISTLEY_GRT_REPAIR_PASSES = 2
+
+# Antenna diodes in the detailed router's own session, at most this many
+# rounds (post_detail_route.tcl); a round in a session of its own follows
+# only for what they leave (flow/backend.mk)
+export POST_DETAIL_ROUTE_TCL = $(MISTLEY_FLOW)/post_detail_route.tcl
+export MISTLEY_DRT_ANTENNA_ROUNDS = 2
