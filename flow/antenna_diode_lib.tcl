@@ -82,7 +82,10 @@ foreach pin_name $pins {
 }
 puts "antenna_diodes: [llength $new] diodes beside [llength $pins] pins on [llength $nets] nets"
 
-# Legalize the diodes alone
+# Legalize the diodes alone, with the tie cells kept off their neighbours
+# as in every other legalization (a diode beside a tie cell failed the
+# padding check of a later ECO round)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new $inst] < 0} {
