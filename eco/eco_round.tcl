@@ -451,15 +451,26 @@ if {[dict size $changed_nets]} {
     progress "$round: no net changed, wires kept as they were"
 }
 
-# Repair antennas on the rerouted nets, up to three times
+# Repair antennas, up to two rounds, with the flow's own diodes
+# (flow/antenna_diode_lib.tcl). The global router's repair here left guides
+# that the detailed router refused (DRT-0352 on run r07). Once this session
+# has routed, the trunks were routed afresh above and keep their wires;
+# otherwise the diode round routes them afresh itself.
 set antennas [check_antennas -report_file [file join $out ${round}_antennas.rpt]]
-set pass 1
-while {$antennas > 0 && $pass <= 3} {
-    progress "$round: $antennas antenna nets, repair $pass"
-    repair_antennas -ratio_margin 30
-    incr pass
-    set markers [route_in_detail $pass]
-    set antennas [check_antennas -report_file [file join $out ${round}_antennas.rpt]]
+if {$antennas > 0} {
+    source $::env(MISTLEY_FLOW)/antenna_diode_lib.tcl
+    set reroute_ndr [expr {[dict size $changed_nets] == 0}]
+    for {set pass 1} {$pass <= 2 && $antennas > 0} {incr pass} {
+        progress "$round: $antennas antenna nets, diodes $pass"
+        set antennas [mistley_antenna_diodes ${round}_$pass $reroute_ndr]
+        set reroute_ndr 0
+        set report $::env(REPORTS_DIR)/5_route_drc_diodes_${round}_$pass.rpt
+        set markers 0
+        if {[file exists $report]} {
+            set markers [regexp -all -line {^\s*violation type:} [read [set stream [open $report]]]]
+            close $stream
+        }
+    }
 }
 progress "$round: $antennas antenna nets left"
 
