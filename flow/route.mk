@@ -11,8 +11,11 @@ export SKIP_ANTENNA_REPAIR = 1
 # Decap inserted before detailed routing, in pF
 export MISTLEY_DECAP_PF = 500
 
-# Give the double-width clock rule only to trunks of this span or more
-export MISTLEY_TRUNK_SPAN_UM = 200
+# Give the double-width clock rule only to trunks of this span or more. At
+# 200 um run r10's rebuilt trees gave 216 trunks the rule (110 in r08), and
+# the first global route still overflowed after 30 minutes; 400 um leaves
+# about as many as r08 had.
+export MISTLEY_TRUNK_SPAN_UM = 400
 
 # Passes of transition and load repair on the final global routes
 # (post_global_route.tcl)
