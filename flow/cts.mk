@@ -30,13 +30,3 @@ export MISTLEY_SRAM_CLOCK_REACH_UM = 100
 # Eight registers keep a gated tree's leaves under 0.15 ns at tt.
 export MISTLEY_LEAF_SINKS = 8
 export MISTLEY_LEAF_SPAN_UM = 150
-
-# A clock net with a load slower than this at ss by the placement estimate
-# is rebuilt (post_cts.tcl): many loads go in groups of at most this many
-# within this span, each behind a buffer of its own, and a far load gets
-# repeaters at this pitch. Routing added about a third to the estimate in
-# run r09.
-export MISTLEY_CLOCK_NET_SLEW_NS = 0.3
-export MISTLEY_CLOCK_GROUP_LOADS = 6
-export MISTLEY_CLOCK_GROUP_SPAN_UM = 250
-export MISTLEY_CLOCK_REPEAT_UM = 600

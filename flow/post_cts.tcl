@@ -79,12 +79,23 @@ foreach clock_net [$block getNets] {
     if {![regexp {__clkbuf_} [[$driver getMaster] getName]]} continue
     set parts [mistley_split_group $group $::env(MISTLEY_LEAF_SINKS) $::env(MISTLEY_LEAF_SPAN_UM)]
     lassign [$driver getLocation] driver_x driver_y
-    # A buffer that drives other buffers too gives each of its registers a
-    # copy: the builder hangs single registers on branch nets, up to 0.7 ns
-    # at tt in run r08's first tree, and in run r10's tree one such register
-    # 70 um from its branch buffer still saw 0.227 ns at tt behind the
-    # branch's long wire
+    # A buffer that drives other buffers too keeps the registers near it,
+    # and a far one gets a copy (the builder hangs single registers on
+    # branch nets, up to 0.7 ns at tt in run r08's first tree)
     set keep_first [expr {!$other_loads}]
+    if {$other_loads} {
+        set far_parts {}
+        foreach part $parts {
+            set reach 0
+            foreach entry $part {
+                set reach [expr {max($reach, abs([lindex $entry 1] - $driver_x) + abs([lindex $entry 2] - $driver_y))}]
+            }
+            if {$reach > $::env(MISTLEY_LEAF_SPAN_UM) * 500} {
+                lappend far_parts $part
+            }
+        }
+        set parts $far_parts
+    }
     if {![llength $parts] || ($keep_first && [llength $parts] < 2)} continue
     set parent [[$driver findITerm A] getNet]
     incr split_leaves
@@ -261,132 +272,6 @@ foreach clock [all_clocks] {
         }
         puts [format "post_cts: %s, %.0f um from pin buffer to root, %d repeaters" $name $length $count]
     }
-}
-
-# Rebuild the clock nets whose loads see a slow edge. The leaf copies and
-# SRAM clock buffers above stand at their registers, and their parent nets
-# then reach across the die: in run r09's tree 65 clock nets had a load over
-# 0.3 ns at ss by the placement estimate, which routing raised by about a
-# third against the 0.5 ns limit. Two kinds stand out:
-# - a net with many loads over a few hundred um (the register file's gated
-#   roots: up to 19 buffers over 800 um, 0.46 to 0.65 ns). Its loads are
-#   cut into groups of at most MISTLEY_CLOCK_GROUP_LOADS within
-#   MISTLEY_CLOCK_GROUP_SPAN_UM, and each group gets a buffer of the
-#   driver's size at its centre, so that every load takes one more stage
-#   and the subtree stays balanced;
-# - a net with few loads far apart (the AXI4-Lite tree's branches from the
-#   die's centre to both edges: up to 2.6 mm, 0.87 ns). Each load further
-#   than MISTLEY_CLOCK_REPEAT_UM from the driver gets repeaters along its
-#   two legs at that pitch.
-proc mistley_worst_load_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin eq ""} continue
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    return $worst
-}
-proc mistley_pin_of {iterm} {
-    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-proc mistley_slow_clock_nets {} {
-    # Slews read as a property are not timed again after an edit by
-    # themselves: a search brings them up to date
-    estimate_parasitics -placement
-    report_worst_slack -max -digits 3
-    set slow {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![regexp {__clkbuf_} [[$driver getMaster] getName]]} continue
-        set slew [mistley_worst_load_slew $net]
-        if {$slew > $::env(MISTLEY_CLOCK_NET_SLEW_NS)} {
-            lappend slow [list $net $driver $slew]
-        }
-    }
-    return $slow
-}
-set_propagated_clock [all_clocks]
-set slow [mistley_slow_clock_nets]
-puts "post_cts: [llength $slow] clock nets with a load over $::env(MISTLEY_CLOCK_NET_SLEW_NS) ns at ss"
-set grouped 0
-set group_buffers 0
-set repeated 0
-set repeaters 0
-set repeat_dbu [expr {$::env(MISTLEY_CLOCK_REPEAT_UM) * [$block getDbUnitsPerMicron]}]
-foreach entry $slow {
-    lassign $entry net driver slew
-    set master [[$driver getMaster] getName]
-    lassign [[$driver findITerm X] getAvgXY] found dx dy
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend loads [list $iterm $x $y]
-        }
-    }
-    if {[llength $loads] >= 2 * $::env(MISTLEY_CLOCK_GROUP_LOADS)} {
-        set groups [mistley_split_group $loads $::env(MISTLEY_CLOCK_GROUP_LOADS) $::env(MISTLEY_CLOCK_GROUP_SPAN_UM)]
-        foreach group $groups {
-            set cx [expr {round(([tcl::mathop::+ {*}[lmap e $group { lindex $e 1 }]]) / [llength $group])}]
-            set cy [expr {round(([tcl::mathop::+ {*}[lmap e $group { lindex $e 2 }]]) / [llength $group])}]
-            insert_buffer -load_pins [lmap e $group { mistley_pin_of [lindex $e 0] }] -buffer_cell $master \
-                -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
-                -buffer_name clock_group_buffer -net_name clock_group_net
-            incr group_buffers
-        }
-        incr grouped
-        puts [format "post_cts: %s (%.3f ns), %d loads in %d groups" [$net getName] $slew [llength $loads] [llength $groups]]
-        continue
-    }
-    set count_before $repeaters
-    foreach entry $loads {
-        lassign $entry iterm x y
-        set length [expr {abs($x - $dx) + abs($y - $dy)}]
-        set count [expr {int(ceil(double($length) / $repeat_dbu)) - 1}]
-        set load_pin [mistley_pin_of $iterm]
-        # From the load back towards the driver, along the horizontal leg
-        # first from the driver's side
-        for {set step 1} {$step <= $count} {incr step} {
-            set along [expr {$length * (1.0 - double($step) / ($count + 1))}]
-            set leg [expr {abs($x - $dx)}]
-            if {$along <= $leg} {
-                set rx [expr {$dx + ($x > $dx ? 1 : -1) * $along}]
-                set ry $dy
-            } else {
-                set rx $x
-                set ry [expr {$dy + ($y > $dy ? 1 : -1) * ($along - $leg)}]
-            }
-            insert_buffer -load_pins $load_pin -buffer_cell $master \
-                -location [list [ord::dbu_to_microns [expr {int(round($rx))}]] [ord::dbu_to_microns [expr {int(round($ry))}]]] \
-                -buffer_name clock_repeater -net_name clock_repeated_net
-            set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load_pin] -filter "direction==output"]]
-            set load_pin [get_pins -of_objects $repeater -filter "direction==input"]
-            incr repeaters
-        }
-    }
-    if {$repeaters > $count_before} {
-        incr repeated
-        puts [format "post_cts: %s (%.3f ns), %d repeaters for %d loads" [$net getName] $slew \
-            [expr {$repeaters - $count_before}] [llength $loads]]
-    }
-}
-set left [mistley_slow_clock_nets]
-set worst 0.0
-foreach entry $left {
-    set worst [expr {max($worst, [lindex $entry 2])}]
-}
-puts [format "post_cts: %d nets in %d groups, %d nets with %d repeaters; %d clock nets left over %s ns, worst load %.3f ns" \
-    $grouped $group_buffers $repeated $repeaters [llength $left] $::env(MISTLEY_CLOCK_NET_SLEW_NS) $worst]
-foreach entry [lrange [lsort -real -decreasing -index 2 $left] 0 9] {
-    puts [format "post_cts: left %s %.3f ns" [[lindex $entry 0] getName] [lindex $entry 2]]
 }
 
 # Delay the AXI4-Lite tree at its root until its mean register arrival at

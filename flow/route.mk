@@ -15,7 +15,7 @@ export MISTLEY_DECAP_PF = 500
 # 200 um run r10's rebuilt trees gave 216 trunks the rule (110 in r08), and
 # the first global route still overflowed after 30 minutes; 400 um leaves
 # about as many as r08 had.
-export MISTLEY_TRUNK_SPAN_UM = 400
+export MISTLEY_TRUNK_SPAN_UM = 200
 
 # Passes of transition and load repair on the final global routes
 # (post_global_route.tcl)
