@@ -76,8 +76,7 @@ plan:
   and it hangs single registers on branch nets. After it, a leaf of more than
   8 registers or over 150 um is shared among copies of its buffer, each at the
   centre of its part and fed from the leaf's own input net, so that the stage
-  count stays; every register on a branch net gets a copy too (from run r10;
-  before, only those over 75 um from the branch buffer). The
+  count stays; a register over 75 um from a branch buffer gets a copy too. The
   AXI4-Lite tree, whose 97 registers stand along the west and south pins, and
   the 16 gated register-file trees are split this way.
 - SRAM clock pins. The builder would clock the macros on a tree of their own,
@@ -92,14 +91,14 @@ plan:
   200 um or more take a rule of double width and spacing on met3 to met5;
   shorter ones keep the default, since the gated trees' roots lie in the
   densest part of the register file.
-- Slow nets. The copies and SRAM clock buffers stand at their registers, so
-  their parent nets reach further than the builder planned. A clock net with
-  a load slower than 0.3 ns at ss by the placement estimate is rebuilt (from
-  run r10): 12 or more loads go in groups of at most 6 within 250 um, each
-  behind a buffer of the driver's size at its centre, so that the whole
-  subtree takes one more stage; a load further than 600 um from its driver
-  gets repeaters at that pitch along its two legs. Routing adds about a third
-  to the estimate, against the 0.5 ns limit at ss.
+- Slow nets (open). The copies and SRAM clock buffers stand at their
+  registers, so their parent nets reach further than the builder planned:
+  in r08's tree 65 clock nets had a load over 0.3 ns at ss by the placement
+  estimate, the worst 0.87 ns over 2.6 mm on an AXI4-Lite branch, and
+  routing adds about a third against the 0.5 ns limit. A rebuild of those
+  nets (groups behind buffers of their own, repeaters on far loads; run r10)
+  brought them to 9 over 0.35 ns but added about 780 buffers and did not
+  route; see the run record "Open clock trunks and slow clock nets".
 - Balance. The ``axil_clk`` tree is much shallower, so delay buffers at its
   root bring its mean register arrival within 0.1 ns of ``clk``'s at ss,
   because the crossing between the two clocks is timed as one core period.

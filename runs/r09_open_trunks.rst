@@ -110,7 +110,8 @@ its root in the die's centre and feed leaves on both edges). Two tries that
 kept the stage count did not help: copies of the driver beside it, fed from
 the same net, only moved the load up the tree, and the slews read back after
 the edits were not timed again (a property read triggers no search), so
-both were judged on stale figures. Run r10 rebuilds each such net: many
+both were judged on stale figures. Run r10 (commit ``8398fc1``) rebuilt each
+such net: many
 loads go in groups of at most six within 250 um, each behind a buffer of the
 driver's size at its centre; a load further than 600 um from its driver gets
 repeaters at that pitch; every register on a branch net gets a copy of the
@@ -146,3 +147,17 @@ of hold. Three nets that carry leaf copies into the SRAM columns
 (``clknet_6_52_0``, ``clknet_6_53_0``, ``clknet_6_0_0``) stay over 0.6 ns by
 the estimate: their loads lie within 600 um of the driver in opposite
 directions, so neither rule takes them.
+
+Run r10 did not route. The rebuilt trees held about 780 more ``clkbuf_16``
+(799 leaf copies against 420, 299 group buffers, 101 repeaters, several
+repeaters of one net at the same spot), and 216 trunks of 200 um or more
+took the double-width rule (110 in r08). The first global route was still
+removing overflow in its second round of 30 extra iterations after 30
+minutes; with the rule only on trunks of 400 um or more (133 nets) it was in
+its third round after 30 minutes. Both were stopped, and the rebuild was
+withdrawn (``0fe2622``): run r11 keeps r08's trees with the other fixes of
+this record, and the slow clock nets stay open. A rebuild that routes needs
+fewer and smaller buffers: one chain of repeaters for the loads of one
+direction rather than one for each load, ``clkbuf_4`` or ``clkbuf_8``
+copies for one or two registers, and the groups only where the estimate
+calls for them.
