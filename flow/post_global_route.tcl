@@ -1,20 +1,14 @@
 # After global routing
 
-# Protect gates on long nets with diodes. The margin of 30% covers what
-# detailed routing adds, and the SRAM inputs count through their run-time LEF.
-repair_antennas -iterations 5 -ratio_margin 30
-global_connect
-check_placement -verbose
-
 # Repair transitions and loads once more on the final global routes. The
 # flow's repair runs on the first routes; the incremental routes after it,
-# after hold repair and after the diodes sent nets in the dense east region
-# round long detours (run r08: 206 nets with more than 100 um over 1.5 times
-# their half perimeter, u_fragmenter/u_crc/_03325_ 2,152 um of wire for
-# 312 um), and 804 pins broke the 0.5 ns transition limit at ss after
-# routing. In run r09 the diodes alone took the count at this point from 385
-# to 648, so the repair comes after them. MISTLEY_GRT_REPAIR_PASSES passes,
-# each stopping when nothing is over.
+# and after hold repair sent nets in the dense east region round long detours
+# (run r08: 206 nets with more than 100 um over 1.5 times their half
+# perimeter, u_fragmenter/u_crc/_03325_ 2,152 um of wire for 312 um), and 804
+# pins broke the 0.5 ns transition limit at ss after routing. The repair
+# comes before the diodes: after them the first incremental repair stopped
+# with EST-0104 (inconsistent parasitics state) in run r11's first try.
+# MISTLEY_GRT_REPAIR_PASSES passes, each stopping when nothing is over.
 proc mistley_report_electrical {label} {
     estimate_parasitics -global_routing
     set slews [sta::max_slew_violation_count]
@@ -34,13 +28,11 @@ for {set pass 1} {$pass <= $::env(MISTLEY_GRT_REPAIR_PASSES)} {incr pass} {
 }
 mistley_report_electrical "after repair"
 
-# The new buffers shorten nets, but their own nets can break the ratio
-set left [check_antennas]
-if {$left > 0} {
-    puts "post_global_route: $left nets over the antenna ratio after repair, diodes again"
-    repair_antennas -iterations 2 -ratio_margin 30
-    global_connect
-    check_placement -verbose
-    mistley_report_electrical "after the second diodes"
-}
+# Protect gates on long nets with diodes. The margin of 30% covers what
+# detailed routing adds, and the SRAM inputs count through their run-time LEF.
+repair_antennas -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+mistley_report_electrical "after the diodes"
+
