@@ -186,3 +186,30 @@ markers.
      - 0
      - 0 (router)
      -
+   * - :doc:`r09_open_trunks`, r08's route again
+     - 4
+     - detailed route and antenna round, judged by sign-off's routing check
+     -
+     -
+     -
+     - 0
+     - 0 (router); opens 0, 11 nets over the antenna ratio
+     -
+   * - :doc:`r09_open_trunks`, r09
+     - 4
+     - global route (stopped in detailed routing)
+     - met
+     - 0.000
+     - met
+     - 0
+     -
+     -
+   * - :doc:`r09_open_trunks`, r10 rebuilt clock nets
+     - 4
+     - clock tree; global route stopped with overflow after 30 minutes, twice
+     - +0.044
+     - 0.000
+     - +0.150
+     - not converged
+     -
+     -

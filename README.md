@@ -67,59 +67,61 @@ Closed:
 - The flow's routed timing agrees with sign-off: on r07's database the 20
   worst setup endpoints at ss match within 1 ps (the flow had read no wire
   back; [record](runs/r07_timing_correlation.rst)).
-- Run r08 of the flow with the fourth review's fixes: designed clock trees
-  (leaves of at most 8 registers within 150 um, SRAM clock pins and far
-  registers on buffers of their own, repeated pin-to-root wires), repair to 85%
-  of the transition and load limits with `test_mode` free, SRAM address pins
-  buffered against antenna damage, rows cut across the column gap, and the
-  `tdm_ready` register left between its logic and its pin. Global route has no
-  overflow and detailed route no violation; setup at 13.2 ns is +0.612 ns in
-  sign-off.
+- The cause of r08's 70 open clock nets: the detailed router, started on a
+  routed database in the antenna round's own session, reads the stored wires
+  of the double-width trunks wrongly and writes them back with segments
+  missing (70 of 110 trunks; none in its own output). That round now routes
+  the trunks afresh; on r08's route sign-off's routing check then finds no
+  open net ([record](runs/r09_open_trunks.rst)). From run r11 the diodes go
+  in the detailed router's own session first, where the trunks keep their
+  wires.
+- Designed clock leaves (leaves of at most 8 registers within 150 um, SRAM
+  clock pins and far registers on buffers of their own, repeated pin-to-root
+  wires), repair to 85% of the transition and load limits with `test_mode`
+  free, SRAM address pins buffered against antenna damage, rows cut across the
+  column gap, and the `tdm_ready` register left between its logic and its pin
+  (run r08; [record](runs/r08_designed_trees.rst)).
 - The hand-off views of both revisions (`make handoff`, tried on r07) and the
   integration notes (`doc/integration.rst`, with r07's figures).
 - The routed picture without fill (`runs/final.png`, r08).
 - The cell area from synthesis to routing, accounted by cause
-  ([record](runs/r07_cell_area.rst)).
+  ([record](runs/r07_cell_area.rst)); `scripts/area_account.tcl` now has
+  classes for the shaped clock trees and resized repair buffers.
 - Own checks for the ECO rounds (instances touched against the 3% cap; frozen
   macros, pins, clock-tree cells and supply wires), each seen to fail on bad
   input in CI (`make test-checks`).
 
 Open (the design is not signed off, and release 1.0 is not declared):
 
-- Sign-off of rev A on run r08 misses, each in `signoff/pending` with its
-  figure and cause: routing, LVS and DRC (163 min-area markers), with 70
-  clock nets open, all of them
-  trunks with the double-width rule (the same 70 lack parasitics), so r08's
-  route is not valid; hold on the write data of one SRAM (-0.082 ns at ss,
-  -0.040 ns at ff); 804 pins over the 0.5 ns transition at ss and 2 over
-  their load; 14 nets over the antenna ratio; port skew 0.823 ns and one
-  register clock pin at 287 ps at tt. Taps, the clock transitions of r07 and
-  the `test_mode` transitions are closed. The suspects for the open trunks
-  are the antenna round that reroutes in a session of its own and the trunks
-  that the clock-tree script reconnects by hand; the worse port skew and the
-  register-file transitions may follow from them
-  ([r08](runs/r08_designed_trees.rst)).
+- Run r11 (flow `a9e1bc9`) carries the open-trunk fix, the antenna diodes
+  in the detailed router's session and a second transition repair on the
+  final global routes; its route and sign-off are below once they exist.
+  The last whole sign-off is r08's (SIGNOFF FAIL, 19 checks passed), whose
+  misses stand in `signoff/pending`.
+- Slow clock nets: the leaf copies and SRAM clock buffers stand at their
+  registers, so their parent nets reach across the die (65 clock nets over
+  0.3 ns at ss by the placement estimate, worst 0.87 ns over 2.6 mm), and
+  about 370 of the pins over the 0.5 ns transition after global routing lie
+  on the trees. A rebuild of those nets (run r10) brought them to 9 over
+  0.35 ns but added about 780 buffers and did not route, and was withdrawn
+  ([record](runs/r09_open_trunks.rst)).
+- The clock trees spread more than the 0.25 ns aimed at: 90% of the `clk`
+  registers lie within 0.68 ns at ss at the clock-tree stage of r08.
 - The register read of review R3-1 is within 0.3 ns of failing at 12.7 ns
-  (+0.112 ns), so review case R4-6 stays open.
-- Antenna repair after detailed routing: the flow's own rounds stop in the
-  global router (`GRT-0183`, heap underflow during 3D maze routing, on the same
-  net with diodes alone and with congestion allowed). `flow/antenna_diodes.tcl`
-  puts the diodes itself and reroutes only their nets; in r08 it left 14 of
-  81 nets over the ratio, and it is one suspect for the 70 open clock nets.
-- The clock trees spread more than the 0.25 ns aimed at: at the clock-tree
-  stage of r08, 90% of the `clk` registers lie within 0.68 ns at ss
-  (`doc/implementation.rst`, Clock trees).
+  (+0.112 ns on r08), so review case R4-6 stays open.
 - The rev A ECO stage (`make eco-reva`, `eco/`) is not yet part of
-  `make final`: on r07 its edits, legalization and rerouting of the changed
-  nets work (detailed route 0 violations), but the second detailed route after
-  its antenna repair stops with `DRT-0352` (congested guides).
+  `make final`. A trial round on r08's route with the fixed trunks repaired
+  122 nets (11 buffers, 97 resized) and stopped at the placement check on six
+  tie cells that the antenna round had put diodes against (now legalized with
+  the tie-cell padding); its antenna repair now uses the flow's diodes, since
+  the global router's left guides that the detailed router refused
+  (`DRT-0352`).
 - Rev B: `make revb` runs the rounds on rev A's final database at 12.7 ns and
   writes rev B's; a round with nothing to do keeps the start database. No
-  round has run on r08 (its hold misses make work for the round, whose
-  transition repair stopped with `RSZ-0074` on r07). Rev B's sign-off
-  configuration (`signoff/mistley_frm_revb.toml`) has its `[frozen]` table and
-  goals, with r08's count of 50,460 instances (fill, tap, decap and diode
-  aside), and has not been run.
+  round has run to its end. Rev B's sign-off configuration
+  (`signoff/mistley_frm_revb.toml`) has its `[frozen]` table and goals, with
+  r08's count of 50,460 instances (fill, tap, decap and diode aside), and has
+  not been run.
 
 Known limits and weaknesses:
 
@@ -132,8 +134,6 @@ Known limits and weaknesses:
   (review R3-4); on r07 at 12.7 ns their paths had +0.589 ns and more.
 - Sign-off feeds the block's grid over its own met5 pins, so its IR drop
   leaves out the drop above the block.
-- `scripts/area_account.tcl` stops on r08's database: hold repair resized a
-  long-wire repair buffer to a delay cell, a class the script lacks.
 - The Liberty models of the hand-off carry no OCV derate (`write_timing_model`
   ignores the constraints' derates); `doc/integration.rst` says so.
 
