@@ -365,7 +365,11 @@ or answered with the report that shows why not.
        spread of r08 is still above the 0.25 ns aimed at.
      - sign-off on r08: clock transition at tt 287 ps on 1 of 5,263 pins
        (843 ps on 300 in r07), still a miss; port skew 0.823 ns, worse, and
-       read with 70 nets lacking parasitics (pending)
+       read with 70 nets lacking parasitics (pending). The 70 open trunks
+       came from the antenna round's reroute, not from the trees (run record
+       "Open clock trunks and slow clock nets"); the trees' parent nets stay
+       slow (65 clock nets over 0.3 ns at ss by the placement estimate), and
+       r10's rebuild of them did not route (open)
    * - R4-3
      - 2,485 pins over the 0.5 ns transition at ss, the worst on ``test_mode``
        at the clock gates (2.87 ns), which the flow held constant.
