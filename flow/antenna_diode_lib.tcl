@@ -104,6 +104,11 @@ foreach limit {50 150 400} {
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+# The check that follows holds sites and overlaps. With the padding still
+# set it also failed on ten tie cells that the decap insertion had put
+# against their neighbours before detailed routing (run r11), which no
+# diode touched; the legalization above kept the padding for the diodes.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 if {$failed} {
     error "antenna_diodes: diodes not legalized within 400 um"
 }
