@@ -213,3 +213,12 @@ markers.
      - not converged
      -
      -
+   * - :doc:`r11_whole_trunks`
+     - 4
+     - GDS and sign-off
+     - +0.124 (routed, extracted, 0.396 ns); sign-off +0.056 at 12.7 ns
+     - 0.000
+     - met (sign-off +0.033 at ff)
+     - 0
+     - 0 (router); 85 nets over the antenna ratio
+     -

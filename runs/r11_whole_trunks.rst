@@ -1,0 +1,80 @@
+Whole clock trunks: run r11
+===========================
+
+Run r11 is r08's flow with the fixes of the record "Open clock trunks and slow
+clock nets": the trunks routed afresh in any antenna round of its own
+session, the antenna diodes tried first in the detailed router's session, a
+second transition repair on the final global routes, and r08's clock trees.
+Flow files as of commit ``0fe2622`` with ``flow/post_global_route.tcl`` of the
+commit after it (the repair before the diodes); RTL frozen at ``64799ad``.
+The run was made from a second checkout of the same files. Timing is the
+flow's at 12.7 ns with 0.396 ns, ss for setup and ff for hold, except where
+sign-off is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, ss (ns)
+     - hold WNS, ff (ns)
+     - note
+   * - clock tree
+     - +0.613
+     - +0.146
+     - the same tree as r08
+   * - global route
+     - met
+     - met
+     - 0 overflow (18 extra iterations); transition misses by the global
+       routes: 457 after the flow's repair, 432 and 385 after two more
+       passes, 648 after the diodes
+   * - detailed route
+     -
+     -
+     - 0 violations after 20 iterations, 82 minutes on 8 threads; 85 nets
+       over the antenna ratio
+   * - antenna rounds
+     -
+     -
+     - both stopped at the placement check (DPL-0033): ten tie cells that
+       decap insertion had put against their neighbours failed the padding
+       check that the diodes' legalization had switched on; the route went on
+       without diodes (fixed in the flow since, not yet run)
+   * - routed, extracted
+     - +0.124 (``u_fragmenter/beat_bytes[3]``)
+     - met
+     - no path of one point on any of the 110 trunks
+
+Sign-off of rev A (``signoff run signoff/mistley_frm.toml``, configuration of
+the commit that adds this record):
+
+.. code-block:: text
+
+    PASS  lock, design, size, structure, bench, equiv, coverage, crossings,
+          gatesim, grid, corners, placement, power, macros, mutants,
+          constrained, exceptions, sdc, ir, rtl
+    FAIL  parasitics   3 of 4: nothing fails under the pending row: remove the row
+    FAIL  routing      5 of 6: nothing fails under the pending row: remove the row
+    FAIL  lvs          11 of 12: nothing fails under the pending row: remove the row
+    FAIL  slack        36 of 37: nothing fails under the pending row (hold): remove the row
+    OPEN  antenna      85 nets break an antenna rule: net71 on met1 at
+          u_axil_reset/stage_n[0]$_DFF_P_/D (ratio 1071.07, at most 400.00), ...
+    FAIL  electrical   slew/func/ss_100C_1v60: 824 pins over; worst
+          u_fragmenter/u_crc/wire1334/A 1.824 ns (at most 0.5); 203 at tt, 7 at ff
+    OPEN  clocks       port_skew/func/ss_100C_1v60/clk: 0.74393 ns (at most 0.5),
+          u_regfile/rd_err$_SDFF_PP0_/CLK at 5.688, mean 4.944; clock slew at tt
+          274.28 ps on 1 of 5263 pins
+
+So the 70 open trunks, their parasitics, the 163 min-area markers and the
+hold misses of r08 (-0.082 ns at ss on bank 1's SRAM write data) are gone:
+routing, parasitics, LVS and hold pass, and their pending rows are removed.
+The hold miss had been read through a write-clock trunk that was open. What
+stays open: the antenna nets (no diode round ran), the transitions, port
+skew and one register clock pin. Setup at 13.2 ns and hold pass at every
+corner.
+
+Rev A's database at 12.7 ns: the rev B configuration with ``--only timing``
+(its own ``--out``) on a copy of this database gives setup +0.056 ns at ss
+(``rst_n`` to ``u_core_reset/stage_n[0]``, a path that the flow leaves
+untimed), hold +0.033 ns at ff and +0.278 ns at ss, and the same transition
+and port-skew misses. No rev B round has run.

@@ -20,27 +20,28 @@ its global route [runs/congestion.png](runs/congestion.png).
 
 ## Targets and results
 
-The sign-off figures come from run r08, built from commit `de81b9e` (flow)
-with the RTL frozen at commit `64799ad`, and from the whole sign-off run of its
-GDS with the configuration of commit `6b1d999` (the crossings check again after
-the configuration fix of the commit that adds this text); figures marked r07
-come from run r07 (flow `b3d76ee`). Paths through the SRAMs and the SRAM power
-rest on typical-only models, so those figures are estimates.
+The sign-off figures come from run r11, built from the flow files of commit
+`0fe2622` with `flow/post_global_route.tcl` of the commit after it and the RTL
+frozen at commit `64799ad`, and from the whole sign-off run of its GDS with the
+configuration of the commit that adds run r11's record
+([r11](runs/r11_whole_trunks.rst)). Figures marked r08 or r07 come from those
+runs. Paths through the SRAMs and the SRAM power rest on typical-only models,
+so those figures are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| sign-off, rev A | SIGNOFF PASS | whole run on the r08 GDS in both modes at ss, tt and ff: lock, design, size, structure, equivalence, bench, coverage, gate-level simulation, grid, macros, corners, power, IR, mutants, constrained, exceptions and SDC pass; crossings pass after a configuration fix; slack (hold), electrical, antenna, clocks, parasitics, routing, LVS and DRC (70 open clock nets, all trunks with the double-width rule, and their min-area markers) miss, and record holds cell area and power to r07's figures; each in `signoff/pending` with its figure. Verdict SIGNOFF FAIL, 19 checks passed. Not signed off | `signoff/pending`, [r08](runs/r08_designed_trees.rst) |
-| core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | setup +0.612 ns (ss); hold -0.082 ns (ss) and -0.040 ns (ff) on 3 to 4 SRAM write-data endpoints (r08); r07: +0.427 ns, +0.088 ns | sign-off `slack` |
-| core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, kept at 12.7 ns) | r08 routed, flow timing (equal to sign-off's within 1 ps on r07): setup +0.112 ns (ss, `u_regfile/rd_err`), no failing setup endpoint; hold as at 13.2 ns. No rev B round has run | `make routed-timing`, [correlation](runs/r07_timing_correlation.rst) |
-| global routing | no overflow | 0 in r07; 0 in r08 (its first try had 100, from the double-width rule on the gated trees' short roots) | [r07](runs/r07_first_routed_signoff.rst), [r08](runs/r08_designed_trees.rst) |
-| detailed routing | no violation | r08: 0 after 24 iterations and after its antenna round (r07: 0 after five antenna rounds); antenna: 14 nets over the ratio (r07: 2) | [r07](runs/r07_first_routed_signoff.rst), [r08](runs/r08_designed_trees.rst) |
+| sign-off, rev A | SIGNOFF PASS | whole run on the r11 GDS in both modes at ss, tt and ff: lock, design, size, structure, equivalence, bench, coverage, crossings, gate-level simulation, grid, corners, placement, power, macros, mutants, constrained, exceptions, SDC, IR, RTL, routing, parasitics, LVS and slack pass (the last four once their r08 pending rows are removed, as this commit does); antenna (85 nets, no diode round ran), electrical (824 pins over 0.5 ns at ss) and clocks (port skew 0.744 ns, one register clock pin at 274 ps at tt) miss; DRC as in the run record. Not signed off | `signoff/pending`, [r11](runs/r11_whole_trunks.rst) |
+| core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | met at every corner (r11); r08's hold miss on SRAM write data was read through an open trunk | sign-off `slack` |
+| core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, kept at 12.7 ns) | rev A's r11 database in the rev B configuration (`--only timing`): setup +0.056 ns at ss (`rst_n` to the core reset synchronizer), hold +0.033 ns at ff; flow +0.124 ns. No rev B round has run | [r11](runs/r11_whole_trunks.rst) |
+| global routing | no overflow | 0 in r07, r08 and r11 | [r08](runs/r08_designed_trees.rst), [r11](runs/r11_whole_trunks.rst) |
+| detailed routing | no violation, no open net | r11: 0 violations after 20 iterations, no open net (r08: 70 open trunks, from the antenna round's session); 85 nets over the antenna ratio | [r09](runs/r09_open_trunks.rst), [r11](runs/r11_whole_trunks.rst) |
 | egress throughput | 1000 words per 1000 cycles | 1000 | bench `+test=workload` |
 | capacity request to acknowledge | 4 cycles or fewer | 3 cycles | `make check-latency` |
 | TDM slot read to egress pin | 5 cycles or fewer | 5 at most (measured, not proved) | `make check-latency` |
 | cells | about 36,000 (ceiling 72,000) | 40,842 at synthesis | [r01](runs/r01_trial_synthesis.rst) |
 | utilization at the floorplan | 48% of a 4:3 core | 48.1%, core 2,850.6 x 2,135.2 um, die 2,871.1 x 2,158.3 um | `make check-floorplan` |
-| static IR drop | 3% per rail | passes in r08 at 13.2 ns; r07: 0.046% at 13.2 ns (135.2 mW) and 0.047% at 12.7 ns (138.7 mW), fed over the block's met5 pins; estimates, as the SRAM power is | sign-off `ir` |
-| clock trees | transition 150 ps at tt; port skew 0.5 ns (sign-off) | r08: 287 ps on 1 of 5,263 register clock pins (r07: 843 ps on 300); port skew 0.823 ns (r07: 0.512 ns), read with 70 clock nets lacking parasitics | sign-off `clocks`, `doc/implementation.rst` |
+| static IR drop | 3% per rail | passes in r08 and r11 at 13.2 ns; r07: 0.046% at 13.2 ns (135.2 mW) and 0.047% at 12.7 ns (138.7 mW), fed over the block's met5 pins; estimates, as the SRAM power is | sign-off `ir` |
+| clock trees | transition 150 ps at tt; port skew 0.5 ns (sign-off) | r11: 274 ps on 1 of 5,263 register clock pins (r07: 843 ps on 300); port skew 0.744 ns (r07: 0.512 ns, r08: 0.823 ns) | sign-off `clocks`, `doc/implementation.rst` |
 | scan | every flop on a chain, eight chains | 97 flops on chain 0 (`axil_clk`), 738 on each of chains 1 to 7; a flush passes on the routed netlist of r08 | `make check-scan` |
 | bench, coverage, mutants | pass; 90% of lines and branches | pass; 100% of lines, 99.7% of branches; mutants 30 of 30 and 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
 
@@ -93,11 +94,13 @@ Closed:
 
 Open (the design is not signed off, and release 1.0 is not declared):
 
-- Run r11 (flow `a9e1bc9`) carries the open-trunk fix, the antenna diodes
-  in the detailed router's session and a second transition repair on the
-  final global routes; its route and sign-off are below once they exist.
-  The last whole sign-off is r08's (SIGNOFF FAIL, 19 checks passed), whose
-  misses stand in `signoff/pending`.
+- Sign-off of rev A on run r11 misses antenna (85 nets: both diode rounds
+  after detailed routing stopped at a placement check on ten tie cells that
+  decap insertion had put against their neighbours, fixed in the flow since
+  and not yet run), transitions (824 pins over 0.5 ns at ss) and the clock
+  checks (port skew 0.744 ns on `u_regfile/rd_err`, one register clock pin
+  at 274 ps at tt), each in `signoff/pending`
+  ([r11](runs/r11_whole_trunks.rst)).
 - Slow clock nets: the leaf copies and SRAM clock buffers stand at their
   registers, so their parent nets reach across the die (65 clock nets over
   0.3 ns at ss by the placement estimate, worst 0.87 ns over 2.6 mm), and
@@ -107,8 +110,10 @@ Open (the design is not signed off, and release 1.0 is not declared):
   ([record](runs/r09_open_trunks.rst)).
 - The clock trees spread more than the 0.25 ns aimed at: 90% of the `clk`
   registers lie within 0.68 ns at ss at the clock-tree stage of r08.
-- The register read of review R3-1 is within 0.3 ns of failing at 12.7 ns
-  (+0.112 ns on r08), so review case R4-6 stays open.
+- Paths within 0.3 ns of failing at 12.7 ns (review case R4-6, open): on
+  r11 sign-off's worst is `rst_n` to the core reset synchronizer (+0.056 ns)
+  and the flow's the reset synchronizer to `u_fragmenter/beat_bytes[3]`
+  (+0.124 ns); on r08 the register read of review R3-1 had +0.112 ns.
 - The rev A ECO stage (`make eco-reva`, `eco/`) is not yet part of
   `make final`. A trial round on r08's route with the fixed trunks repaired
   122 nets (11 buffers, 97 resized) and stopped at the placement check on six
