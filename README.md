@@ -9,9 +9,9 @@ ACM controller switches without losing a fragment. The block is one flat level,
 (75.8 MHz), and rev B raises it to 12.7 ns (78.7 MHz) by timing ECO on rev A's
 routed database. This repository is built with `NUM_CLASSES` = 4.
 
-![Routed layout of run r08](runs/final.png)
+![Routed layout of run r11](runs/final.png)
 
-The picture shows the routed design of run r08, fill hidden: the packet
+The picture shows the routed design of run r11, fill hidden: the packet
 buffer as two columns of four SRAM rows west of centre, with the capture
 registers along the read channels, the two TDM macros at the north edge, the
 logic in the east region, and the met4/met5 grid in light grey. The placed
@@ -84,7 +84,7 @@ Closed:
   (run r08; [record](runs/r08_designed_trees.rst)).
 - The hand-off views of both revisions (`make handoff`, tried on r07) and the
   integration notes (`doc/integration.rst`, with r07's figures).
-- The routed picture without fill (`runs/final.png`, r08).
+- The routed picture without fill (`runs/final.png`, r11).
 - The cell area from synthesis to routing, accounted by cause
   ([record](runs/r07_cell_area.rst)); `scripts/area_account.tcl` now has
   classes for the shaped clock trees and resized repair buffers.
