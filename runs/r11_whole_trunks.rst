@@ -64,14 +64,28 @@ the commit that adds this record):
     OPEN  clocks       port_skew/func/ss_100C_1v60/clk: 0.74393 ns (at most 0.5),
           u_regfile/rd_err$_SDFF_PP0_/CLK at 5.688, mean 4.944; clock slew at tt
           274.28 ps on 1 of 5263 pins
+    FAIL  drc          3 of 4: nothing fails under the pending row: remove the row
+    OPEN  record       cell_area_um2 4.7444e+05, recorded as 4.4428e+05; power_mw 139.5,
+          recorded as 135.22; wire_length_um 3.3535e+06, recorded as 3.2864e+06
+    figures: ... cell_area_um2=4.7444e+05 wire_length_um=3.3535e+06 power_mw=139.5
+             period_ns=13.2 setup_slack_ns=0.3058 hold_slack_ns=0.032718
+             timed_endpoints=22324 exceptions=9 excepted_endpoints=8
+    SIGNOFF FAIL mistley_frm (not signed off): 21 passed; failed: routing, drc,
+          lvs, parasitics, slack, electrical; open: antenna, clocks, record
 
 So the 70 open trunks, their parasitics, the 163 min-area markers and the
 hold misses of r08 (-0.082 ns at ss on bank 1's SRAM write data) are gone:
-routing, parasitics, LVS and hold pass, and their pending rows are removed.
+routing, parasitics, LVS, DRC, hold and load pass, and their pending rows
+are removed (each of those checks failed only on its row).
 The hold miss had been read through a write-clock trunk that was open. What
 stays open: the antenna nets (no diode round ran), the transitions, port
 skew and one register clock pin. Setup at 13.2 ns and hold pass at every
-corner.
+corner; sign-off's worst setup path at 13.2 ns is ``rst_n`` to the core
+reset synchronizer's first stage (+0.306 ns), a path that the flow leaves
+untimed (its SDC false-paths the reset pins, so that ``test_mode`` can stay
+free), so no repair saw it. The record check holds cell area, power and wire
+length to r07's figures; they are not recorded again until the misses are
+closed.
 
 Rev A's database at 12.7 ns: the rev B configuration with ``--only timing``
 (its own ``--out``) on a copy of this database gives setup +0.056 ns at ss

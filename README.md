@@ -30,8 +30,8 @@ so those figures are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| sign-off, rev A | SIGNOFF PASS | whole run on the r11 GDS in both modes at ss, tt and ff: lock, design, size, structure, equivalence, bench, coverage, crossings, gate-level simulation, grid, corners, placement, power, macros, mutants, constrained, exceptions, SDC, IR, RTL, routing, parasitics, LVS and slack pass (the last four once their r08 pending rows are removed, as this commit does); antenna (85 nets, no diode round ran), electrical (824 pins over 0.5 ns at ss) and clocks (port skew 0.744 ns, one register clock pin at 274 ps at tt) miss; DRC as in the run record. Not signed off | `signoff/pending`, [r11](runs/r11_whole_trunks.rst) |
-| core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | met at every corner (r11); r08's hold miss on SRAM write data was read through an open trunk | sign-off `slack` |
+| sign-off, rev A | SIGNOFF PASS | whole run on the r11 GDS in both modes at ss, tt and ff: lock, design, size, structure, equivalence, bench, coverage, crossings, gate-level simulation, grid, corners, placement, power, macros, mutants, constrained, exceptions, SDC, IR, RTL, routing, parasitics, LVS and slack pass (these four once their r08 pending rows are removed, as done here); DRC and load now pass too; antenna (85 nets, no diode round ran), electrical (824 pins over 0.5 ns at ss) and clocks (port skew 0.744 ns, one register clock pin at 274 ps at tt) miss, and record holds cell area, power and wire length to r07's figures. Verdict SIGNOFF FAIL, 21 checks passed. Not signed off | `signoff/pending`, [r11](runs/r11_whole_trunks.rst) |
+| core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | r11: setup +0.306 ns (ss, `rst_n` to the core reset synchronizer, untimed in the flow), hold +0.033 ns (ff); r08's hold miss on SRAM write data was read through an open trunk | sign-off `slack` |
 | core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, kept at 12.7 ns) | rev A's r11 database in the rev B configuration (`--only timing`): setup +0.056 ns at ss (`rst_n` to the core reset synchronizer), hold +0.033 ns at ff; flow +0.124 ns. No rev B round has run | [r11](runs/r11_whole_trunks.rst) |
 | global routing | no overflow | 0 in r07, r08 and r11 | [r08](runs/r08_designed_trees.rst), [r11](runs/r11_whole_trunks.rst) |
 | detailed routing | no violation, no open net | r11: 0 violations after 20 iterations, no open net (r08: 70 open trunks, from the antenna round's session); 85 nets over the antenna ratio | [r09](runs/r09_open_trunks.rst), [r11](runs/r11_whole_trunks.rst) |
