@@ -384,7 +384,9 @@ or answered with the report that shows why not.
        mode.
      - sign-off on r08: 804 pins over 0.5 ns at ss (2,485 in r07), worst
        2.53 ns in the register file behind a 307.9 fF load; ``test_mode`` no
-       longer among them (pending)
+       longer among them (pending). r11, with a second repair on the final
+       global routes: 824 pins, about 370 of them on the clock trees' parent
+       nets (open)
    * - R4-4
      - Two nets into SRAM ``addr0`` pins stayed over the met4 side-area ratio
        after five rounds of diodes, since the run-time LEF gives the pin a
@@ -396,7 +398,8 @@ or answered with the report that shows why not.
        the long wire on its own gate and leaves the pin a short stub.
      - sign-off on r08: no SRAM pin over the ratio; 14 other nets are,
        after one round of diodes, because the flow's own rounds stop in the
-       global router (GRT-0183) (pending)
+       global router (GRT-0183) (pending). r11: 85 nets, since both diode
+       rounds stopped at a padding check (fixed, not yet run)
    * - R4-5
      - 22 cells lay up to 27.6 um from a tap beside the column gap.
      - medium
