@@ -130,6 +130,11 @@ Open (the design is not signed off, and release 1.0 is not declared):
 
 Known limits and weaknesses:
 
+- The flow's SDC false-paths the reset pins (so that `test_mode` can stay
+  free), while sign-off times them: sign-off's worst setup path at 13.2 ns is
+  `rst_n` to the core reset synchronizer (+0.306 ns on r11, +0.056 ns at
+  12.7 ns), which no repair in the flow sees.
+
 - Under overload the class weights hold while a class region takes two
   standard packets, which is true at four classes. The TDM slot latency
   reaches its limit of 5 cycles after `rad_ready` stalls.
