@@ -47,6 +47,24 @@ proc mistley_split_group {group max_sinks max_span} {
                    [mistley_split_group [lrange $sorted $half end] $max_sinks $max_span]]
 }
 
+# Half perimeter of a net's pins, in um
+proc mistley_net_span_um {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
+
 # Split a spread leaf among copies of its buffer, each at the centre of its
 # part and fed from the same net, so that the stage count stays. The builder
 # stops dividing a tree at 15 registers whatever their spread, and in run r07
@@ -81,16 +99,22 @@ foreach clock_net [$block getNets] {
     lassign [$driver getLocation] driver_x driver_y
     # A buffer that drives other buffers too keeps the registers near it,
     # and a far one gets a copy (the builder hangs single registers on
-    # branch nets, up to 0.7 ns at tt in run r08's first tree)
+    # branch nets, up to 0.7 ns at tt in run r08's first tree). On a branch
+    # net wider than a leaf every register gets a copy: in run r11 a
+    # register 70 um from its branch buffer, on a net that spans 644 um to
+    # ten buffers, had 274 ps at tt, and the register made the net a leaf
+    # net, which the global router routes on every layer rather than on the
+    # clock layers.
     set keep_first [expr {!$other_loads}]
     if {$other_loads} {
         set far_parts {}
+        set wide [expr {[mistley_net_span_um $clock_net] > $::env(MISTLEY_LEAF_SPAN_UM)}]
         foreach part $parts {
             set reach 0
             foreach entry $part {
                 set reach [expr {max($reach, abs([lindex $entry 1] - $driver_x) + abs([lindex $entry 2] - $driver_y))}]
             }
-            if {$reach > $::env(MISTLEY_LEAF_SPAN_UM) * 500} {
+            if {$wide || $reach > $::env(MISTLEY_LEAF_SPAN_UM) * 500} {
                 lappend far_parts $part
             }
         }

@@ -36,3 +36,48 @@ check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 mistley_report_electrical "after the diodes"
 
+# Length of global route guides on met1 and met2 against met3 to met5, for
+# the clock nets that drive no register, in um
+proc mistley_clock_layers {label} {
+    set low 0
+    set high 0
+    set nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] in {CLK GATE clk0 clk1}} {
+                set leaf 1
+                break
+            }
+        }
+        if {$leaf} continue
+        incr nets
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set length [expr {max([$box dx], [$box dy]) / 1000.0}]
+            if {[[$guide getLayer] getName] in {met1 met2}} {
+                set low [expr {$low + $length}]
+            } elseif {[[$guide getLayer] getName] in {met3 met4 met5}} {
+                set high [expr {$high + $length}]
+            }
+        }
+    }
+    puts [format "post_global_route: %s: %d clock nets without registers, guides %.0f um on met1-met2, %.0f um on met3-met5" \
+        $label $nets $low $high]
+}
+mistley_clock_layers "after the diodes"
+
+# Route every net afresh on the final placement. The incremental routes of
+# the repairs above left the clock layers: in run r11 the trunk
+# clknet_3_4_0_axil_clk had 814 um of met1 guides and 621 um of met2, and
+# a fresh route of the same tree 28 um of each (pin access alone); the
+# register-file clock roots went the same way, and their transitions
+# reached 1.05 ns at ss after detailed routing. A fresh route also drops
+# the detours that incremental routes took round the dense east region.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_final_route.rpt
+mistley_clock_layers "after the fresh route"
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final_route.log
+mistley_report_electrical "after the fresh route"
+
