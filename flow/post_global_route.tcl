@@ -30,7 +30,14 @@ mistley_report_electrical "after repair"
 
 # Protect gates on long nets with diodes. The margin of 30% covers what
 # detailed routing adds, and the SRAM inputs count through their run-time LEF.
-repair_antennas -iterations 5 -ratio_margin 30
+# The router's repair can stop in its own reroute of the diode nets
+# (GRT-0183, heap underflow during 3D maze routing: run r12's first try, on
+# clknet_5_2_0_clk_regs, once it had placed and legalized 867 diodes). The
+# fresh route below routes every net again, so its diodes stay and the
+# stage goes on.
+if {[catch {repair_antennas -iterations 5 -ratio_margin 30} message]} {
+    puts "post_global_route: antenna repair stopped ($message); its diodes stay, and the fresh route below routes every net"
+}
 global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
