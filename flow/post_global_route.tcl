@@ -35,13 +35,19 @@ mistley_report_electrical "after repair"
 # clknet_5_2_0_clk_regs, once it had placed and legalized 867 diodes). The
 # fresh route below routes every net again, so its diodes stay and the
 # stage goes on.
-if {[catch {repair_antennas -iterations 5 -ratio_margin 30} message]} {
+# The router keeps no route after such a stop, so the checks on the
+# routes wait for the fresh route.
+write_db $::env(RESULTS_DIR)/5_1_grt_before_diodes.odb
+set antenna_repaired [expr {![catch {repair_antennas -iterations 5 -ratio_margin 30} message]}]
+if {!$antenna_repaired} {
     puts "post_global_route: antenna repair stopped ($message); its diodes stay, and the fresh route below routes every net"
 }
 global_connect
 check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-mistley_report_electrical "after the diodes"
+if {$antenna_repaired} {
+    check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+    mistley_report_electrical "after the diodes"
+}
 
 # Length of global route guides on met1 and met2 against met3 to met5, for
 # the clock nets that drive no register, in um
@@ -73,7 +79,9 @@ proc mistley_clock_layers {label} {
     puts [format "post_global_route: %s: %d clock nets without registers, guides %.0f um on met1-met2, %.0f um on met3-met5" \
         $label $nets $low $high]
 }
-mistley_clock_layers "after the diodes"
+if {$antenna_repaired} {
+    mistley_clock_layers "after the diodes"
+}
 
 # Route every net afresh on the final placement. The incremental routes of
 # the repairs above left the clock layers: in run r11 the trunk
@@ -82,6 +90,7 @@ mistley_clock_layers "after the diodes"
 # register-file clock roots went the same way, and their transitions
 # reached 1.05 ns at ss after detailed routing. A fresh route also drops
 # the detours that incremental routes took round the dense east region.
+write_db $::env(RESULTS_DIR)/5_1_grt_before_fresh_route.odb
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_final_route.rpt
 mistley_clock_layers "after the fresh route"
