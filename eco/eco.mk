@@ -25,7 +25,7 @@ REVB_ROUNDS := round1
 REVB_LAST := $(lastword $(REVB_ROUNDS))
 TOUCHED_PCT := 3
 
-.PHONY: eco-reva revb check-eco-touched check-frozen-layout test-eco-checks
+.PHONY: revb check-eco-touched check-frozen-layout test-eco-checks
 
 # Run one round in a flow variant of its own, so that the flow's GDS step
 # finds the round's DEF. Arguments: round, variant, start database, edits,
@@ -55,21 +55,9 @@ cp $(call ECO_RESULTS,$(1))/6_final.def $(2).def
 cp $(call ECO_RESULTS,$(1))/6_final.v $(2).v
 endef
 
-# Rev A: hold, transitions, capacitance and antennas left at 13.2 ns, on
-# the flow's final database, into a folder of its own. Not yet part of
-# make final: its reroute after antenna repair stops with DRT-0352 on r07.
-REVA_ECO := $(BUILD)/$(DESIGN)_reva_eco
-eco-reva: $(REVA_ECO)/final.odb
-$(KEYS)/eco_reva.key: FORCE $(OUT)/final.gds
-	$(call key,$@,$(ECO_INPUTS) eco/reva.tcl $(KEYS)/final.key,$(ECO_SPEF_DIR))
-$(REVA_ECO)/final.odb: $(KEYS)/eco_reva.key
-	@mkdir -p $(REVA_ECO)
-	$(call eco_round,reva,eco_reva,$(OUT)/final.odb,eco/reva.tcl,13.2,$(ECO_SPEF_DIR))
-	$(ORFS) $(FINAL_ARGS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco_reva do-gds
-	cp $(call ECO_RESULTS,eco_reva)/6_final.gds $(REVA_ECO)/final.gds
-	cp $(call ECO_RESULTS,eco_reva)/reva_touched.tsv $(REVA_ECO)/reva_touched.tsv
-	cp $(call ECO_RESULTS,eco_reva)/reva_instances.tsv $(REVA_ECO)/final_instances.tsv
-	$(call eco_copy,eco_reva,$(REVA_ECO)/final)
+# Rev A: the ECO stage of make final (flow/backend.mk) runs in this flow
+# variant
+REVA_VARIANT := eco_reva
 
 # Rev B: each round starts from the one before, the first from rev A
 revb: $(REVB)/final.odb

@@ -385,8 +385,15 @@ proc touched_cells {start_cells} {
     return $touched
 }
 
-# Open the wires of every net whose pins changed or moved
+# Open the wires of every net whose pins changed or moved, and of the nets
+# that the round's edits name in eco_reroute (routed again as they stand)
 set changed_nets [dict create]
+if {[info exists ::eco_reroute]} {
+    dict for {name net} $::eco_reroute {
+        dict set changed_nets $name $net
+    }
+    progress "$round: [dict size $::eco_reroute] nets opened to be routed again as they stand"
+}
 dict for {name fields} [touched_cells $start_cells] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {

@@ -18,18 +18,20 @@ close $stream
 # Look for work at 13.2 ns before touching anything
 lassign [slack_summary slow max] setup_wns
 lassign [slack_summary fast min] hold_wns
-if {$setup_wns >= 0 && $hold_wns >= 0 && [dict size $start_violations] == 0 && ![llength $antenna_pins]} {
+if {$setup_wns >= 0 && $hold_wns >= 0 && [dict size $start_violations] == 0 && ![llength $antenna_pins]
+    && [dict size $start_clock_violations] == 0} {
     set nothing_to_do 1
     progress "$round: no setup, hold, transition, capacitance or antenna miss, nothing to do"
     return
 }
 
 set buffered 0
+set left_to_diodes 0
 foreach pin_name $antenna_pins {
     regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
-        progress "$round: antenna pin $pin_name is not on a macro, left to diodes"
+        incr left_to_diodes
         continue
     }
     set iterm [$inst findITerm $term]
@@ -47,6 +49,7 @@ foreach pin_name $antenna_pins {
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
         -location [list $x $y] -buffer_name eco_antenna_$buffered -net_name eco_antenna_net_$buffered
 }
+progress "$round: $left_to_diodes antenna pins not on a macro, left to the diodes after routing"
 count_edits "$buffered SRAM inputs buffered against the antenna ratio"
 
 # Repair the nets that broke the transition or capacitance limit at the
@@ -55,12 +58,16 @@ count_edits "$buffered SRAM inputs buffered against the antenna ratio"
 repair_nets $start_violations 20
 count_edits "transitions and capacitance repaired on [dict size $start_violations] nets"
 
-# Leave the clock nets over the limit, since the clock tree stays as built
+# Route the clock nets over the limit again as they stand, cells and pins
+# unchanged. A clock net that drives no register goes on met3 to met5 in a
+# fresh global route, where the flow's incremental routes had let trunks
+# onto met1 and met2 (run r11: 0.6 to 1.05 ns at ss on such nets).
 set clock_pins 0
 dict for {name net} $start_clock_violations {
     incr clock_pins [dict get $start_violating_pins $name]
 }
-progress "$round: [dict size $start_clock_violations] clock nets with $clock_pins pins over the limit left as built"
+set eco_reroute $start_clock_violations
+progress "$round: [dict size $start_clock_violations] clock nets with $clock_pins pins over the limit to be routed again"
 
 # Repair hold at ff only where it is short of a small margin for the new wires
 repair_timing -hold -hold_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal

@@ -3,7 +3,8 @@
 CTS_INPUTS := flow/config.mk flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/config.mk flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/antenna_diodes.tcl \
                 flow/antenna_diode_lib.tcl flow/pre_detail_route.tcl flow/post_detail_route.tcl
-FINAL_INPUTS := flow/config.mk flow/final.mk flow/fill_layers.py
+FINAL_INPUTS := flow/config.mk flow/final.mk flow/fill_layers.py flow/func.sdc eco/eco.mk eco/eco_round.tcl eco/reva.tcl \
+                flow/antenna_diode_lib.tcl
 
 # The platform's settings override a design's, so these go on the command line
 KLAYOUT_TECH := $(BUILD)/platform/sky130hd.lyt
@@ -67,7 +68,11 @@ antenna-rounds:
 	done; \
 	cp $(RESULTS)/5_2_route_antenna_$$last.odb $(RESULTS)/5_2_route.odb
 
-# Metal fill, final report and GDS with the SRAMs' layout
+# Metal fill, final report and GDS with the SRAMs' layout, then the rev A
+# timing ECO stage on that database (eco/reva.tcl, at 13.2 ns): transitions,
+# capacitance, hold and antennas that the flow left, each repaired on the
+# extracted wires of the routed design. Its result is rev A's final
+# database; the flow's own stays beside it as flow_final.
 final: $(OUT)/final.gds
 $(KEYS)/final.key: FORCE $(OUT)/routed.odb
 	$(call key,$@,$(FINAL_INPUTS) $(KEYS)/route.key)
@@ -75,20 +80,28 @@ $(OUT)/final.gds: $(KEYS)/final.key
 	python3 flow/fill_layers.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --out $(KLAYOUT_TECH)
 	$(ORFS) $(FINAL_ARGS) do-final
 	$(ORFS) $(FINAL_ARGS) do-gds
-	cp $(RESULTS)/6_final.odb $(OUT)/final.odb
+	cp $(RESULTS)/6_final.odb $(OUT)/flow_final.odb
+	cp $(RESULTS)/6_final.sdc $(OUT)/flow_final.sdc
+	cp $(RESULTS)/6_final.gds $(OUT)/flow_final.gds
+	$(call eco_round,reva,$(REVA_VARIANT),$(OUT)/flow_final.odb,eco/reva.tcl,13.2,)
+	timeout -k 1m $(ECO_GDS_TIME_LIMIT) $(ORFS) $(FINAL_ARGS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=$(REVA_VARIANT) do-gds
+	cp $(call ECO_RESULTS,$(REVA_VARIANT))/reva_touched.tsv $(OUT)/reva_touched.tsv
+	cp $(call ECO_RESULTS,$(REVA_VARIANT))/reva_instances.tsv $(OUT)/final_instances.tsv
 	cp $(RESULTS)/6_final.sdc $(OUT)/final.sdc
-	cp $(RESULTS)/6_final.gds $@
+	cp $(call ECO_RESULTS,$(REVA_VARIANT))/6_final.gds $(OUT)/final.gds.new
+	$(call eco_copy,$(REVA_VARIANT),$(OUT)/final)
+	mv $(OUT)/final.gds.new $@
 	$(MAKE) --no-print-directory routed-timing
 
-# Setup and hold of the routed design at each corner alone, with extracted
-# parasitics, and the instances that a timing ECO would touch
+# Setup and hold of rev A's final database at each corner alone, with
+# extracted parasitics, and the instances that a timing ECO would touch
 routed-timing:
 	for corner in slow fast; do \
 	  rules=$$([ $$corner = slow ] && echo max || echo min); \
-	  $(ORFS) run RUN_SCRIPT=$(REPO)/flow/routed_timing.tcl CORNERS=$$corner \
+	  $(ORFS) FLOW_VARIANT=$(REVA_VARIANT) run RUN_SCRIPT=$(REPO)/flow/routed_timing.tcl CORNERS=$$corner \
 	    MISTLEY_RCX_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$$rules.calibre \
 	    RUN_LOG_NAME_STEM=timing_routed_$$corner > /dev/null || exit 1; \
-	  cp $(LOGS)/timing_routed_$$corner.log $(OUT)/routed_timing_$$corner.rpt; \
+	  cp $(call ECO_LOGS,$(REVA_VARIANT))/timing_routed_$$corner.log $(OUT)/routed_timing_$$corner.rpt; \
 	done
 	grep -h "^routed:\|^tns\|^wns" $(OUT)/routed_timing_*.rpt
 

@@ -11,14 +11,17 @@ sdc = ["flow/func.sdc"]
 name = "shift"
 sdc = ["flow/shift.sdc"]
 
-# -D stage=4_cts runs the logic checks on an earlier database
+# Rev A's final database is the result of the ECO stage of make final (flow
+# variant eco_reva); -D variant=base -D stage=4_cts runs the logic checks on
+# an earlier database of the flow
 [vars]
+variant = "eco_reva"
 stage = "6_final"
 
 [files]
 synth = "build/flow/results/sky130hd/mistley_frm/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/mistley_frm/base/$stage.odb"
-gds = "build/flow/results/sky130hd/mistley_frm/base/6_final.gds"
+odb = "build/flow/results/sky130hd/mistley_frm/$variant/$stage.odb"
+gds = "build/flow/results/sky130hd/mistley_frm/$variant/6_final.gds"
 
 # The run-time LEFs add the antenna gate area that the kit's LEFs leave out
 [[macro]]

@@ -159,9 +159,8 @@ rebuilt from the committed files.
 |---|---|
 | `bash .ci/run` | the test command (`make ci`, about 25 minutes): model self-test, lock, design, bench, coverage and mutants, the flow through global placement with its checks, early sign-off, and the tests of the own check scripts on the clock-tree database (`make test-checks`) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each from the last stage whose inputs changed |
-| `make cts`, `make route`, `make final` | clock trees, routing with the antenna diodes, fill and GDS, then the routed timing at 12.7 ns with the extracted wires |
+| `make cts`, `make route`, `make final` | clock trees, routing with the antenna diodes, fill and GDS; then the rev A ECO stage at 13.2 ns on that database (`eco/reva.tcl`: transitions, loads, hold and antennas repaired on the extracted wires, clock nets over the limit routed again), which gives rev A's final database `build/mistley_frm/final.odb` (the flow's own stays as `flow_final.odb`), and the routed timing at 12.7 ns with the extracted wires |
 | `make revb` | the rev B ECO rounds at 12.7 ns on rev A's final database, then the touched-instance and frozen-layout checks |
-| `make eco-reva` | the rev A ECO stage on the final database, into `build/mistley_frm_reva_eco/` (open: not yet in `make final`) |
 | `make handoff` | the hand-off views of both revisions, each read back |
 | `make signoff` | everything to GDS, the whole sign-off and the own checks (hours) |
 | `signoff run signoff/mistley_frm_revb.toml` | rev B's sign-off, on the last round's database |
