@@ -28,26 +28,16 @@ for {set pass 1} {$pass <= $::env(MISTLEY_GRT_REPAIR_PASSES)} {incr pass} {
 }
 mistley_report_electrical "after repair"
 
-# Protect gates on long nets with diodes. The margin of 30% covers what
-# detailed routing adds, and the SRAM inputs count through their run-time LEF.
-# The router's repair can stop in its own reroute of the diode nets
-# (GRT-0183, heap underflow during 3D maze routing: run r12's first try, on
-# clknet_5_2_0_clk_regs, once it had placed and legalized 867 diodes). The
-# fresh route below routes every net again, so its diodes stay and the
-# stage goes on.
-# The router keeps no route after such a stop, so the checks on the
-# routes wait for the fresh route.
-write_db $::env(RESULTS_DIR)/5_1_grt_before_diodes.odb
-set antenna_repaired [expr {![catch {repair_antennas -iterations 5 -ratio_margin 30} message]}]
-if {!$antenna_repaired} {
-    puts "post_global_route: antenna repair stopped ($message); its diodes stay, and the fresh route below routes every net"
-}
+# No antenna diodes here: they go in after detailed routing
+# (post_detail_route.tcl, antenna_diodes.tcl), on the wires that count. The
+# router's own repair here stopped in its reroute of the diode nets in run
+# r12 (GRT-0183, heap underflow during 3D maze routing on
+# clknet_5_2_0_clk_regs, after 867 diodes were placed), and it keeps no
+# route after such a stop: a fresh route in the same session then stopped
+# too (GRT-0172, invalid index). Runs r08 and r11 had placed their diodes
+# here.
 global_connect
 check_placement -verbose
-if {$antenna_repaired} {
-    check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-    mistley_report_electrical "after the diodes"
-}
 
 # Length of global route guides on met1 and met2 against met3 to met5, for
 # the clock nets that drive no register, in um
@@ -79,9 +69,7 @@ proc mistley_clock_layers {label} {
     puts [format "post_global_route: %s: %d clock nets without registers, guides %.0f um on met1-met2, %.0f um on met3-met5" \
         $label $nets $low $high]
 }
-if {$antenna_repaired} {
-    mistley_clock_layers "after the diodes"
-}
+mistley_clock_layers "after the repairs"
 
 # Route every net afresh on the final placement. The incremental routes of
 # the repairs above left the clock layers: in run r11 the trunk
@@ -90,7 +78,6 @@ if {$antenna_repaired} {
 # register-file clock roots went the same way, and their transitions
 # reached 1.05 ns at ss after detailed routing. A fresh route also drops
 # the detours that incremental routes took round the dense east region.
-write_db $::env(RESULTS_DIR)/5_1_grt_before_fresh_route.odb
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_final_route.rpt
 mistley_clock_layers "after the fresh route"

@@ -4,8 +4,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(MISTLEY_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MISTLEY_FLOW)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(MISTLEY_FLOW)/pre_detail_route.tcl
 
-# Repair antennas in post_global_route.tcl, with a margin, in place of the
-# stock repair after global routing
+# No antenna repair after global routing: the diodes go in after detailed
+# routing (post_detail_route.tcl, antenna_diodes.tcl); see
+# post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # Decap inserted before detailed routing, in pF
