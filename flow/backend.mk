@@ -50,8 +50,12 @@ $(OUT)/routed.odb: $(KEYS)/route.key
 # keeps the one before. The flow's own rounds after detailed routing stop in
 # the global router (GRT-0183 in run r08), so flow/antenna_diode_lib.tcl
 # puts the diodes itself and reroutes only their nets, and in a session of
-# its own the clock trunks too.
-ANTENNA_ROUNDS := 1
+# its own the clock trunks too. None runs here from run r12 on: the rev A
+# ECO stage of make final repairs what the detailed router's session leaves
+# in the same way (two passes), and routes the trunks afresh once it routes
+# anything, so a round here would route the trunks twice. Name rounds
+# (ANTENNA_ROUNDS="1 2") to run them here as well.
+ANTENNA_ROUNDS ?=
 antenna-rounds:
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_antenna_0.odb
 	@last=0; for round in $(ANTENNA_ROUNDS); do \

@@ -1,0 +1,128 @@
+Clock nets on the clock layers and the rev A ECO stage: run r12
+===============================================================
+
+Run r12 takes the transition misses of run r11 apart by cause and fixes the
+two that the flow makes: clock nets routed on met1 and met2, and signal nets
+whose detailed routes came out far longer than their global routes. Flow
+files as of the commit that adds this record's first part; RTL frozen at
+``64799ad``. Timing is the flow's at 12.7 ns with 0.396 ns, ss for setup and
+ff for hold, except where sign-off is named.
+
+Diagnosis of r11's transition misses
+------------------------------------
+
+Sign-off of r11 found 824 pins over 0.5 ns at ss (``max_slew.rpt`` of the
+``func`` mode at ss). Sorted by net (each pin once, antenna diode pins
+included; scratch script over sign-off's own report and parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - pins over
+     - worst
+     - what they are
+   * - 28 clock nets
+     - 402
+     - 1.054 ns
+     - 16 roots of the gated register-file trees
+       (``clknet_0_u_regfile/g_profile[N].profile_clk``, a ``clkbuf_16``
+       driving 4 branch buffers and 11 to 15 leaf copies over 530 to 860 um);
+       7 ``clk`` branch nets that feed leaf copies across the die (300 to
+       1,950 um); 4 ``axil_clk`` trunks (1.8 to 2.6 mm)
+   * - 272 signal nets
+     - 595
+     - 1.824 ns
+     - repair buffers (``wire*``, ``load_slew*``, ``buf_6`` to ``buf_16``)
+       and gates in the register file, frame builder and packet buffer,
+       many with antenna diodes
+
+No clock net of r11 drives a register and buffers at once except three
+(see below), so the global router should have given the clock nets the
+clock layers, met3 to met5 (``set_routing_layers -clock met3-met5``; the
+router applies the clock range to clock nets that drive no register pin).
+The routed wires say otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - r11 global route guides (um)
+     - r11 detailed wires (um)
+     - fresh global route of r11's tree (um)
+   * - ``clknet_3_4_0_axil_clk`` (trunk, double-width rule)
+     - met1 814, met2 621, met3 586, met4 731
+     - met1 765, met2 580, met3 562, met4 718
+     - met1 28, met2 28 (pin access), met3 1,387, met4 1,325
+   * - ``clknet_0_u_regfile/g_profile[15].profile_clk``
+     - met1 393, met2 1,201, met3 1,428, met4 787
+     - (extracted: the pins over the limit up to 1.054 ns)
+     - met1 262, met2 476, met3 1,332, met4 718
+   * - ``clknet_0_u_regfile/g_profile[2].profile_clk``
+     - met1 1,104, met2 849, met3 842, met4 442
+     -
+     - met1 193, met2 290, met3 904, met4 607
+   * - all 254 clock nets without registers
+     - met1-met2 38,916; met3-met5 124,855
+     -
+     - met1-met2 28,138; met3-met5 135,882
+
+The fresh route is a global route alone of r11's clock-tree database with
+the flow's layer settings (``pre_global_route.tcl``). The difference comes
+from the incremental routes of the repairs after global routing (each
+``repair_design`` pass moves cells and routes the changed nets again) and
+the router's antenna repair, which route those nets again outside the clock
+layers. On met1 and met2 a wire has about six times the resistance per um
+of met3: ``clknet_3_4_0_axil_clk`` extracted to 366 fF and 2,667 ohm.
+
+The signal nets have the same kind of cause: ``u_regfile/net4122``
+(``wire4123``, ``buf_8``, 9 loads within 407 um of half perimeter) came out
+of detailed routing with 1,650 um of wire, 1,170 um of it on met1 and met2,
+320 fF and 2,434 ohm, and 1.091 ns at ss, where the global route that the
+repair saw was much shorter. A repair on the global routes cannot see this;
+a repair on the extracted wires of the routed design can.
+
+The register ``u_tdm_store/g_buffer[0].u_sram/rd_data[29]`` (274 ps at tt in
+sign-off) hung on ``clknet_6_60_0_clk_regs``, a branch net of 644 um to ten
+buffers; post_cts.tcl left it there since it stood 70 um from the buffer,
+under the 75 um rule. Two more registers stood on such nets
+(``clknet_6_47_0``, 323 um; ``clknet_6_21_0``, 204 um).
+
+Changes
+-------
+
+- ``post_global_route.tcl``: after the repair passes, every net is routed
+  afresh, and the clock guides by layer are logged before and after.
+- ``post_cts.tcl``: every register on a branch net wider than a leaf
+  (150 um) gets a copy of the branch buffer beside it.
+- ``make final`` now runs the rev A ECO stage (``eco/reva.tcl``) on the
+  flow's final database: transitions and loads repaired on the extracted
+  wires with a 20% margin, hold at ff, SRAM inputs over the antenna ratio
+  buffered, the clock nets over the limit opened and routed again as they
+  stand, antenna diodes, fill. Its result is rev A's final database.
+
+Tries
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - what happened
+   * - 1
+     - the router's antenna repair after the repair passes placed and
+       legalized 867 diodes, then stopped in its reroute:
+       ``[ERROR GRT-0183] Net clknet_5_2_0_clk_regs: heap underflow during 3D
+       maze routing.`` (the fault seen after detailed routing in r08)
+   * - 2
+     - the repair wrapped so that the fresh route would route the diode
+       nets: the router keeps no route after the stop, and the check after
+       it stopped with ``[ERROR ANT-0008] No detailed or global routing
+       found.``
+   * - 3
+     - checks moved after the fresh route: the fresh route in the same
+       session stopped with ``[ERROR GRT-0172] Invalid index for position
+       (162, 88).`` after 19 extra iterations
+   * - 4
+     - no antenna repair after global routing; the diodes go in after
+       detailed routing only
