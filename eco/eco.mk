@@ -1,7 +1,7 @@
 # Timing ECO stages
 
 ECO_INPUTS := flow/config.mk flow/func.sdc eco/eco.mk eco/eco_round.tcl
-ECO_THREADS := 8
+ECO_THREADS := 12
 ECO_ARGS = NUM_CORES=$(ECO_THREADS) ECO_RCX_MAX=$(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
            ECO_RCX_MIN=$(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 ECO_RESULTS = $(BUILD)/flow/results/sky130hd/$(DESIGN)/$(1)

@@ -26,12 +26,18 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && [dict size $start_violations] == 0 && !
 }
 
 set buffered 0
-set left_to_diodes 0
+set gate_pins {}
 foreach pin_name $antenna_pins {
     regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term
     set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
-        incr left_to_diodes
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: $round: no instance $inst_name for antenna pin $pin_name"
+    }
+    if {![[$inst getMaster] isBlock]} {
+        lappend gate_pins [$inst findITerm $term]
         continue
     }
     set iterm [$inst findITerm $term]
@@ -49,7 +55,6 @@ foreach pin_name $antenna_pins {
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
         -location [list $x $y] -buffer_name eco_antenna_$buffered -net_name eco_antenna_net_$buffered
 }
-progress "$round: $left_to_diodes antenna pins not on a macro, left to the diodes after routing"
 count_edits "$buffered SRAM inputs buffered against the antenna ratio"
 
 # Repair the nets that broke the transition or capacitance limit at the
@@ -82,3 +87,21 @@ if {$setup_wns < 0} {
     progress [format "%s: no setup miss after the edits (%.3f ns), none repaired" $round $setup_wns]
 }
 report_round edited
+
+# Put a diode beside every other gate pin over the ratio at the start, so
+# that its net is routed again with the rest in the round's one detailed
+# route: a diode pass after it costs a detailed route of its own (37 minutes
+# on four threads for 88 nets in the trial on run r11). Legalization places
+# the diodes with the other new cells. This comes after the timing edits:
+# the timer stops on a net changed behind it (EST-0104, inconsistent
+# parasitics state), and it reads the wires again after routing.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes_placed 0
+foreach iterm $gate_pins {
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_[incr diodes_placed]]
+    $diode setLocation [expr {int($x)}] [expr {int($y)}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect [$iterm getNet]
+}
+progress "$round: $diodes_placed diodes beside gate pins over the antenna ratio"
