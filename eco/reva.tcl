@@ -18,8 +18,7 @@ close $stream
 # Look for work at 13.2 ns before touching anything
 lassign [slack_summary slow max] setup_wns
 lassign [slack_summary fast min] hold_wns
-if {$setup_wns >= 0 && $hold_wns >= 0 && [dict size $start_violations] == 0 && ![llength $antenna_pins]
-    && [dict size $start_clock_violations] == 0} {
+if {$setup_wns >= 0 && $hold_wns >= 0 && [dict size $start_violations] == 0 && ![llength $antenna_pins]} {
     set nothing_to_do 1
     progress "$round: no setup, hold, transition, capacitance or antenna miss, nothing to do"
     return
@@ -63,16 +62,18 @@ count_edits "$buffered SRAM inputs buffered against the antenna ratio"
 repair_nets $start_violations 20
 count_edits "transitions and capacitance repaired on [dict size $start_violations] nets"
 
-# Route the clock nets over the limit again as they stand, cells and pins
-# unchanged. A clock net that drives no register goes on met3 to met5 in a
-# fresh global route, where the flow's incremental routes had let trunks
-# onto met1 and met2 (run r11: 0.6 to 1.05 ns at ss on such nets).
+# Leave the clock nets over the limit as they are. Run r12 routed them
+# again here (opened and routed afresh as they stood): sign-off then found
+# port skew 1.007 ns at ss against 0.771 ns on the flow's own database,
+# 317 pins over the transition limit at tt against 220, and a hold miss of
+# 24 ps at ff on a scan input, since the new routes moved the clock
+# arrivals after the hold repair below; the nets' cause is their length,
+# which a reroute does not change.
 set clock_pins 0
 dict for {name net} $start_clock_violations {
     incr clock_pins [dict get $start_violating_pins $name]
 }
-set eco_reroute $start_clock_violations
-progress "$round: [dict size $start_clock_violations] clock nets with $clock_pins pins over the limit to be routed again"
+progress "$round: [dict size $start_clock_violations] clock nets with $clock_pins pins over the limit left as built"
 
 # Repair hold at ff only where it is short of a small margin for the new wires
 repair_timing -hold -hold_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
