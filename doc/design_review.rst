@@ -369,7 +369,12 @@ or answered with the report that shows why not.
        came from the antenna round's reroute, not from the trees (run record
        "Open clock trunks and slow clock nets"); the trees' parent nets stay
        slow (65 clock nets over 0.3 ns at ss by the placement estimate), and
-       r10's rebuild of them did not route (open)
+       r10's rebuild of them did not route. r12 gave those nets the clock
+       layers (a fresh global route after the repairs) and moved registers
+       off wide branch nets; the nets stayed slow (27 with 415 pins over
+       0.5 ns at ss, the worst 1.10 ns on 3.6 mm of met3 and met4), since
+       their cause is length (run record "Clock nets on the clock layers")
+       (open)
    * - R4-3
      - 2,485 pins over the 0.5 ns transition at ss, the worst on ``test_mode``
        at the clock gates (2.87 ns), which the flow held constant.
@@ -386,7 +391,10 @@ or answered with the report that shows why not.
        2.53 ns in the register file behind a 307.9 fF load; ``test_mode`` no
        longer among them (pending). r11, with a second repair on the final
        global routes: 824 pins, about 370 of them on the clock trees' parent
-       nets (open)
+       nets. r12 adds the rev A ECO stage to ``make final``, which repairs
+       on the extracted wires: 911 pins before it, 750 after (374 on 33
+       clock nets), since the opened nets' detailed routes came out longer
+       than their estimate (open)
    * - R4-4
      - Two nets into SRAM ``addr0`` pins stayed over the met4 side-area ratio
        after five rounds of diodes, since the run-time LEF gives the pin a
@@ -399,7 +407,11 @@ or answered with the report that shows why not.
      - sign-off on r08: no SRAM pin over the ratio; 14 other nets are,
        after one round of diodes, because the flow's own rounds stop in the
        global router (GRT-0183) (pending). r11: 85 nets, since both diode
-       rounds stopped at a padding check (fixed, not yet run)
+       rounds stopped at a padding check (fixed). r12, with the diodes
+       after detailed routing only (the router's repair after global routing
+       stopped with GRT-0183 twice): 476 nets, then 18, then 4 in the
+       detailed router's session; the ECO stage's reroute made 32, and its
+       two passes left 4 (open)
    * - R4-5
      - 22 cells lay up to 27.6 um from a tap beside the column gap.
      - medium
@@ -424,7 +436,12 @@ or answered with the report that shows why not.
      - r08: ``tdm_ready`` +1.743 ns after placement; routed at 12.7 ns (flow,
        equal to sign-off) the worst path is now the register read,
        ``u_regfile/rd_err`` at +0.112 ns (+0.612 ns in sign-off at 13.2 ns),
-       within 0.3 ns: the case stays open for the next run
+       within 0.3 ns. r11 in sign-off at 12.7 ns: ``rst_n`` to the core
+       reset synchronizer +0.056 ns (the pin, its input buffer and a scan
+       flop's 0.5 ns setup; the budget counts from the mean tree arrival).
+       r12 after the rev A ECO stage, flow at 12.7 ns: ``s_axis_tvalid`` to
+       ``u_fragmenter/ready`` -0.117 ns, through five repeaters across the
+       die into a register 0.98 ns early in the tree (R3-4): open
    * - R4-7
      - Cell area grew from 0.269 mm2 at synthesis to 0.444 mm2 routed (+65%).
      - medium

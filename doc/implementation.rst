@@ -91,14 +91,28 @@ plan:
   200 um or more take a rule of double width and spacing on met3 to met5;
   shorter ones keep the default, since the gated trees' roots lie in the
   densest part of the register file.
-- Slow nets (open). The copies and SRAM clock buffers stand at their
-  registers, so their parent nets reach further than the builder planned:
-  in r08's tree 65 clock nets had a load over 0.3 ns at ss by the placement
-  estimate, the worst 0.87 ns over 2.6 mm on an AXI4-Lite branch, and
-  routing adds about a third against the 0.5 ns limit. A rebuild of those
-  nets (groups behind buffers of their own, repeaters on far loads; run r10)
-  brought them to 9 over 0.35 ns but added about 780 buffers and did not
-  route; see the run record "Open clock trunks and slow clock nets".
+- Slow nets. The copies and SRAM clock buffers stand at their registers,
+  so their parent nets reach further than the builder planned (in r08's
+  tree 65 clock nets had a load over 0.3 ns at ss by the placement
+  estimate, the worst 0.87 ns over 2.6 mm). Such a net drives no register,
+  so the global router gives it the clock layers, met3 to met5, where a wire
+  has about a sixth of the resistance per um of met1 and met2. In runs r08
+  and r11 the incremental routes of the repairs after global routing took
+  them back onto met1 and met2 (r11: the ``axil_clk`` trunk
+  ``clknet_3_4_0_axil_clk`` with 765 um of met1, 2,667 ohm, 0.79 ns at ss),
+  so from run r12 every net is routed afresh after the repairs. That put
+  them on met3 and met4 and left them slow (r12: 27 nets over 0.5 ns at
+  ss, the worst 1.10 ns on 3.6 mm of wire): their cause is length, which
+  calls for repeaters on those nets or copies fed from branch nets near
+  their registers (open). A rebuild of
+  those nets with groups and repeaters (run r10) added about 780 buffers and
+  did not route; see the run records "Open clock trunks and slow clock
+  nets" and "Clock nets on the clock layers".
+- Registers on branch nets. The builder hangs single registers on branch
+  nets; every register on a branch net wider than a leaf (150 um) gets a
+  copy of the branch buffer beside it, so that the branch net drives
+  buffers alone and keeps the clock layers (r11: one such register at
+  274 ps at tt on a 644 um branch net).
 - Balance. The ``axil_clk`` tree is much shallower, so delay buffers at its
   root bring its mean register arrival within 0.1 ns of ``clk``'s at ss,
   because the crossing between the two clocks is timed as one core period.

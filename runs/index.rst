@@ -222,3 +222,23 @@ markers.
      - 0
      - 0 (router); 85 nets over the antenna ratio
      -
+   * - :doc:`r12_clock_layers`, tries 1 to 3
+     - 4
+     - global route stopped in the router's antenna repair (GRT-0183) and,
+       after it, in the fresh route (GRT-0172)
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - :doc:`r12_clock_layers`
+     - 4
+     - GDS, rev A ECO stage and sign-off
+     - -0.117 (routed, extracted, after the ECO stage); sign-off +0.211 at
+       13.2 ns on the flow's database
+     - -0.117
+     - -0.024 (ff, after the ECO stage; +0.038 before it)
+     - 0
+     - 0 (router); 4 nets over the antenna ratio
+     -

@@ -126,3 +126,115 @@ Tries
    * - 4
      - no antenna repair after global routing; the diodes go in after
        detailed routing only
+
+Run r12 to the flow's final database
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - clock tree
+     - 280 spread leaves shared among 441 more copies (r11: 277 and 420;
+       the rule for registers on wide branch nets)
+   * - global route
+     - 0 overflow in the first route and in the fresh one; transition misses
+       by the global routes 480, 417 and 451 through the two repair passes,
+       535 after the fresh route; guides of the 272 clock nets without
+       registers on met1 and met2: 39,185 um after the repairs, 28,987 um
+       after the fresh route (met3 to met5: 130,707 and 134,729 um)
+   * - detailed route
+     - 0 violations after 14 iterations, 48 minutes on 8 threads (r11: 82)
+   * - diodes in the detailed router's session
+     - 476 nets over the ratio, 596 diodes, 18 left; 19 more diodes, 4 left
+       (the whole stage 81 minutes)
+   * - flow's final database, ss, with the round's extraction
+     - setup +0.333 ns at 13.2 ns (reset pins untimed, as in the flow);
+       hold +0.038 ns at ff; 911 pins over the 0.5 ns transition limit (r11:
+       824), 2 loads over the limit; 4 nets over the antenna ratio
+
+The fresh route put the clock nets on the clock layers, and they stayed
+slow: 27 clock nets with 415 pins over the limit (r11: 28 nets, 402 pins),
+now with 5,165 of their 47,004 um of wire on met1 and met2. The worst,
+``clknet_6_7_0_clk_regs``, carries 2,471 um of met3 and 1,134 um of met4
+and reaches 1.10 ns at ss; the register-file roots have 1.5 to 2.3 mm of
+wire each, 0.59 to 0.96 ns. The cause that remains is length: a
+``clkbuf_16`` drives several hundred femtofarads of wire to leaf copies and
+SRAM clock buffers that stand at their registers, across the die. Neither
+layers nor a reroute shortens that; a repeater on such a net, or a copy fed
+from a branch net near its registers, would. The signal transitions rose
+with the fresh route (535 by the global routes against 451), since the
+repair passes had sized for the incremental routes; the rev A ECO stage
+repairs them on the extracted wires.
+
+Rev A ECO stage on r12
+----------------------
+
+``make final`` ran the round (``eco/reva.tcl`` at 13.2 ns) on the flow's
+final database, on 8 threads in 63 minutes. Its own lines:
+
+.. code-block:: text
+
+   eco: reva before: setup at ss WNS 0.333 ns, TNS 0.000 ns, 0 failing endpoints
+   eco: reva before: hold at ff WNS 0.038 ns, TNS 0.000 ns, 0 failing endpoints
+   eco: reva before: 911 max transition, 2 max capacitance violations
+   eco: reva before: 4 antenna nets
+   eco: reva before: 132 signal nets and 27 clock nets over the transition or capacitance limit
+   eco: reva: transitions and capacitance repaired on 132 nets: 17 added, 96 resized
+   eco: reva: 27 clock nets with 415 pins over the limit to be routed again
+   eco: reva: 388 nets opened (128 clock nets), global routing started
+   eco: reva: detailed routing pass 1 left 0 violations
+   eco: reva: 32 antenna nets, diodes 1
+   eco: reva: 6 antenna nets, diodes 2
+   eco: reva: 4 antenna nets left
+   eco: reva touched: 18 added, 96 resized, 0 moved, 0 removed, 114 in all, 0.23% of 50542 instances (fill, tap, decap and diode aside); 52 diodes added
+   eco: reva after: setup at ss WNS 0.160 ns, TNS 0.000 ns, 0 failing endpoints
+   eco: reva after: hold at ff WNS -0.024 ns, TNS -0.035 ns, 2 failing endpoints
+   eco: reva after: 750 max transition, 1 max capacitance violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (round's extraction, 13.2 ns)
+     - flow's final
+     - after the round
+   * - setup WNS at ss
+     - +0.333 ns
+     - +0.160 ns
+   * - hold WNS at ff
+     - +0.038 ns
+     - -0.024 ns (``u_packet_buffer/g_bank[3].u_low/rd_data[21]`` and
+       ``u_tdm_store/hdr_grant``, scan inputs)
+   * - pins over 0.5 ns at ss
+     - 911 (clock nets: 27 nets, 415 pins)
+     - 750 (clock nets: 33 nets, 374 pins)
+   * - nets over the antenna ratio
+     - 4
+     - 4
+
+What the round shows:
+
+- The repair on the extracted wires is right in kind but not enough in one
+  pass: the repaired nets were timed with estimated wires for the new
+  pieces, and the detailed routes of the 388 opened nets came out longer,
+  so about 376 signal pins stay over the limit.
+- Routing the clock nets again moved the clock arrivals after the round's
+  hold repair, which had found nothing to do: two scan inputs now miss hold
+  at ff by up to 24 ps. A hold repair after the clock nets are routed, or
+  clock nets left as they are, would avoid it.
+- The reroute did not help the slow clock nets, since their cause is
+  length (above), and the new routes of some were longer
+  (``clknet_6_1_0_clk_regs`` 4.1 mm, 1.38 ns at ss).
+- Each detailed route on the whole design costs 15 to 20 minutes, and the
+  opened nets' global route another 15 (the router reads every routed net
+  as an obstruction first). A diode pass after the round's route costs a
+  detailed route of its own, so the start's violators now get their diodes
+  before it (3 here); the 28 that the reroute made cost two passes.
+
+The flow's routed timing of the round's result at 12.7 ns (``make
+routed-timing``, extracted): setup -0.117 ns at ss, ``s_axis_tvalid`` to
+``u_fragmenter/ready`` (a port path through five repeaters across the die,
+captured by a register 0.98 ns earlier in the tree than the mean arrival
+that the input budget counts from); hold -0.024 ns at ff. 50,560 instances
+without fill, decap, tap and diode cells.
