@@ -3,9 +3,10 @@ Clock nets on the clock layers and the rev A ECO stage: run r12
 
 Run r12 takes the transition misses of run r11 apart by cause and fixes the
 two that the flow makes: clock nets routed on met1 and met2, and signal nets
-whose detailed routes came out far longer than their global routes. Flow
-files as of the commit that adds this record's first part; RTL frozen at
-``64799ad``. Timing is the flow's at 12.7 ns with 0.396 ns, ss for setup and
+whose detailed routes came out far longer than their global routes. Built
+by ``make final`` from the files of commit ``280b52e`` (the ECO stage ran on
+eight threads, since the make that ran it had read the setting before it
+became twelve); RTL frozen at ``64799ad``. Timing is the flow's at 12.7 ns with 0.396 ns, ss for setup and
 ff for hold, except where sign-off is named.
 
 Diagnosis of r11's transition misses
@@ -238,3 +239,59 @@ routed-timing``, extracted): setup -0.117 ns at ss, ``s_axis_tvalid`` to
 captured by a register 0.98 ns earlier in the tree than the mean arrival
 that the input budget counts from); hold -0.024 ns at ff. 50,560 instances
 without fill, decap, tap and diode cells.
+
+Sign-off of r12's rev A database
+--------------------------------
+
+``signoff run signoff/mistley_frm.toml -j 8`` on the GDS of the ECO stage,
+both modes, ss, tt and ff (36 minutes). Its verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mistley_frm (not signed off): 25 passed; failed: slack, clocks, electrical; open: antenna, record; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r11
+     - r12, flow's own database (``--only clocks,slack,electrical``)
+     - r12, after the ECO stage (whole run)
+   * - setup at 13.2 ns, ss
+     - +0.306 ns
+     - +0.211 ns
+     - +0.039 ns (``rst_n`` to ``u_core_reset/stage_n[0]``)
+   * - hold, ff
+     - +0.033 ns
+     - +0.038 ns
+     - -0.024 ns (2 scan inputs)
+   * - pins over 0.5 ns, ss / tt / ff
+     - 824 / 203 / 7
+     - 911 / 220 / 16
+     - 750 / 317 / 64
+   * - loads over the limit
+     - 0
+     - 2
+     - 1 (``u_regfile/_11138_/Y``, 271.7 fF against 227.1 fF)
+   * - register clock pins over 150 ps at tt
+     - 1 (274 ps)
+     - 0
+     - 0
+   * - port skew of ``clk``, ss
+     - 0.744 ns
+     - 0.771 ns
+     - 1.007 ns (``u_fragmenter/in_data[41]``)
+   * - nets over the antenna ratio
+     - 85
+     - 4 (by the ECO stage's check)
+     - 4
+   * - DRC, LVS, routing, parasitics
+     - pass
+     -
+     - pass
+
+The register-clock transition at tt passes since the registers left the
+wide branch nets. The ECO stage's reroute of the clock nets cost port skew,
+tt and ff transitions and hold, and is taken out of ``eco/reva.tcl`` since
+(not yet run). Record: cell area 0.4753 mm2, power 140.2 mW, wire length
+3.407 m against r07's 0.4443 mm2, 135.22 mW and 3.286 m.

@@ -9,9 +9,9 @@ ACM controller switches without losing a fragment. The block is one flat level,
 (75.8 MHz), and rev B raises it to 12.7 ns (78.7 MHz) by timing ECO on rev A's
 routed database. This repository is built with `NUM_CLASSES` = 4.
 
-![Routed layout of run r11](runs/final.png)
+![Routed layout of run r12](runs/final.png)
 
-The picture shows the routed design of run r11, fill hidden: the packet
+The picture shows rev A's final database of run r12, fill hidden: the packet
 buffer as two columns of four SRAM rows west of centre, with the capture
 registers along the read channels, the two TDM macros at the north edge, the
 logic in the east region, and the met4/met5 grid in light grey. The placed
@@ -20,28 +20,29 @@ its global route [runs/congestion.png](runs/congestion.png).
 
 ## Targets and results
 
-The sign-off figures come from run r11, built from the flow files of commit
-`0fe2622` with `flow/post_global_route.tcl` of the commit after it and the RTL
-frozen at commit `64799ad`, and from the whole sign-off run of its GDS with the
-configuration of the commit that adds run r11's record
-([r11](runs/r11_whole_trunks.rst)). Figures marked r08 or r07 come from those
-runs. Paths through the SRAMs and the SRAM power rest on typical-only models,
-so those figures are estimates.
+The sign-off figures come from run r12, built by `make final` from the files
+of commit `280b52e` (the rev A ECO stage ran on eight threads, since the make
+that ran it had read the setting before it became twelve) with the RTL frozen
+at commit `64799ad`, and from the whole sign-off run of its GDS with the
+configuration of the commit that adds run r12's record
+([r12](runs/r12_clock_layers.rst)). Figures marked r11, r08 or r07 come from
+those runs. Paths through the SRAMs and the SRAM power rest on typical-only
+models, so those figures are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| sign-off, rev A | SIGNOFF PASS | whole run on the r11 GDS in both modes at ss, tt and ff: lock, design, size, structure, equivalence, bench, coverage, crossings, gate-level simulation, grid, corners, placement, power, macros, mutants, constrained, exceptions, SDC, IR, RTL, routing, parasitics, LVS and slack pass (these four once their r08 pending rows are removed, as done here); DRC and load now pass too; antenna (85 nets, no diode round ran), electrical (824 pins over 0.5 ns at ss) and clocks (port skew 0.744 ns, one register clock pin at 274 ps at tt) miss, and record holds cell area, power and wire length to r07's figures. Verdict SIGNOFF FAIL, 21 checks passed. Not signed off | `signoff/pending`, [r11](runs/r11_whole_trunks.rst) |
-| core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | r11: setup +0.306 ns (ss, `rst_n` to the core reset synchronizer, untimed in the flow), hold +0.033 ns (ff); r08's hold miss on SRAM write data was read through an open trunk | sign-off `slack` |
-| core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, kept at 12.7 ns) | rev A's r11 database in the rev B configuration (`--only timing`): setup +0.056 ns at ss (`rst_n` to the core reset synchronizer), hold +0.033 ns at ff; flow +0.124 ns. No rev B round has run | [r11](runs/r11_whole_trunks.rst) |
-| global routing | no overflow | 0 in r07, r08 and r11 | [r08](runs/r08_designed_trees.rst), [r11](runs/r11_whole_trunks.rst) |
-| detailed routing | no violation, no open net | r11: 0 violations after 20 iterations, no open net (r08: 70 open trunks, from the antenna round's session); 85 nets over the antenna ratio | [r09](runs/r09_open_trunks.rst), [r11](runs/r11_whole_trunks.rst) |
+| sign-off, rev A | SIGNOFF PASS | whole run on the r12 GDS (after the rev A ECO stage) in both modes at ss, tt and ff: lock, design, size, structure, equivalence, bench, coverage, crossings, gate-level simulation, grid, corners, placement, parasitics, power, macros, mutants, constrained, exceptions, SDC, IR, RTL, routing and LVS pass, and the clock transition at tt now passes too (its r11 pending row removed); DRC passes; antenna (4 nets), electrical (750 pins over 0.5 ns at ss, 1 load), slack (hold -0.024 ns at ff) and clocks (port skew 1.007 ns) miss, and record holds cell area, power, wire length, setup slack and excepted endpoints to r07's figures. Verdict SIGNOFF FAIL, 25 checks passed. Not signed off | `signoff/pending`, [r12](runs/r12_clock_layers.rst) |
+| core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | r12 after the rev A ECO stage: setup +0.039 ns (ss, `rst_n` to the core reset synchronizer, untimed in the flow), hold -0.024 ns (ff, two scan inputs, from the stage's reroute of clock nets); the flow's own database before the stage: setup +0.211 ns, hold +0.038 ns (sign-off `--only clocks,slack,electrical`) | sign-off `slack` |
+| core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, kept at 12.7 ns) | r12's rev A database in the flow's routed timing at 12.7 ns (extracted, equal to sign-off on r07): setup -0.117 ns at ss (`s_axis_tvalid` to `u_fragmenter/ready`, review R4-6), hold -0.024 ns at ff; r11 in sign-off's rev B configuration (`--only timing`): +0.056 ns. No rev B round has run | [r12](runs/r12_clock_layers.rst), [r11](runs/r11_whole_trunks.rst) |
+| global routing | no overflow | 0 in r07, r08, r11 and r12 (r12 also after its fresh route of every net) | [r08](runs/r08_designed_trees.rst), [r12](runs/r12_clock_layers.rst) |
+| detailed routing | no violation, no open net | r12: 0 violations after 14 iterations, no open net (sign-off `routing` and LVS pass); 4 nets over the antenna ratio | [r12](runs/r12_clock_layers.rst) |
 | egress throughput | 1000 words per 1000 cycles | 1000 | bench `+test=workload` |
 | capacity request to acknowledge | 4 cycles or fewer | 3 cycles | `make check-latency` |
 | TDM slot read to egress pin | 5 cycles or fewer | 5 at most (measured, not proved) | `make check-latency` |
 | cells | about 36,000 (ceiling 72,000) | 40,842 at synthesis | [r01](runs/r01_trial_synthesis.rst) |
 | utilization at the floorplan | 48% of a 4:3 core | 48.1%, core 2,850.6 x 2,135.2 um, die 2,871.1 x 2,158.3 um | `make check-floorplan` |
-| static IR drop | 3% per rail | passes in r08 and r11 at 13.2 ns; r07: 0.046% at 13.2 ns (135.2 mW) and 0.047% at 12.7 ns (138.7 mW), fed over the block's met5 pins; estimates, as the SRAM power is | sign-off `ir` |
-| clock trees | transition 150 ps at tt; port skew 0.5 ns (sign-off) | r11: 274 ps on 1 of 5,263 register clock pins (r07: 843 ps on 300); port skew 0.744 ns (r07: 0.512 ns, r08: 0.823 ns) | sign-off `clocks`, `doc/implementation.rst` |
+| static IR drop | 3% per rail | passes in r08, r11 and r12 at 13.2 ns; r07: 0.046% at 13.2 ns (135.2 mW) and 0.047% at 12.7 ns (138.7 mW), fed over the block's met5 pins; estimates, as the SRAM power is | sign-off `ir` |
+| clock trees | transition 150 ps at tt; port skew 0.5 ns (sign-off) | r12: every register clock pin within 150 ps at tt (r11: 274 ps on 1 pin, r07: 843 ps on 300); port skew 1.007 ns at ss after the rev A ECO stage, 0.771 ns before it (r11: 0.744 ns) | sign-off `clocks`, `doc/implementation.rst` |
 | scan | every flop on a chain, eight chains | 97 flops on chain 0 (`axil_clk`), 738 on each of chains 1 to 7; a flush passes on the routed netlist of r08 | `make check-scan` |
 | bench, coverage, mutants | pass; 90% of lines and branches | pass; 100% of lines, 99.7% of branches; mutants 30 of 30 and 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
 
@@ -84,7 +85,19 @@ Closed:
   (run r08; [record](runs/r08_designed_trees.rst)).
 - The hand-off views of both revisions (`make handoff`, tried on r07) and the
   integration notes (`doc/integration.rst`, with r07's figures).
-- The routed picture without fill (`runs/final.png`, r11).
+- The rev A ECO stage is part of `make final` (`eco/reva.tcl`): it repairs
+  transitions, loads and hold on the extracted wires of the flow's final
+  database, buffers SRAM inputs and puts diodes beside gate pins over the
+  antenna ratio, reroutes what changed (the clock trunks afresh), refills
+  and writes rev A's final database (run r12: 18 cells added and 96
+  resized, 0.23% of the instances; [record](runs/r12_clock_layers.rst)).
+- Register clock pins within the 150 ps transition at tt: every register
+  on a branch net wider than a leaf gets a copy of the branch buffer
+  (run r12).
+- Clock nets on the clock layers: a fresh global route after the repairs
+  (run r12: met1 and met2 guides of the clock nets without registers
+  39,185 um before it, 28,987 um after).
+- The routed picture without fill (`runs/final.png`, r12).
 - The cell area from synthesis to routing, accounted by cause
   ([record](runs/r07_cell_area.rst)); `scripts/area_account.tcl` now has
   classes for the shaped clock trees and resized repair buffers.
@@ -94,54 +107,65 @@ Closed:
 
 Open (the design is not signed off, and release 1.0 is not declared):
 
-- Sign-off of rev A on run r11 misses antenna (85 nets: both diode rounds
-  after detailed routing stopped at a placement check on ten tie cells that
-  decap insertion had put against their neighbours, fixed in the flow since
-  and not yet run), transitions (824 pins over 0.5 ns at ss) and the clock
-  checks (port skew 0.744 ns on `u_regfile/rd_err`, one register clock pin
-  at 274 ps at tt), each in `signoff/pending`
-  ([r11](runs/r11_whole_trunks.rst)).
-- Slow clock nets: the leaf copies and SRAM clock buffers stand at their
-  registers, so their parent nets reach across the die (65 clock nets over
-  0.3 ns at ss by the placement estimate, worst 0.87 ns over 2.6 mm), and
-  about 370 of the pins over the 0.5 ns transition after global routing lie
-  on the trees. A rebuild of those nets (run r10) brought them to 9 over
-  0.35 ns but added about 780 buffers and did not route, and was withdrawn
-  ([record](runs/r09_open_trunks.rst)).
+- Sign-off of rev A on run r12 misses antenna (4 nets), transitions (750
+  pins over 0.5 ns at ss, 317 at tt, 64 at ff) and one load, hold
+  (-0.024 ns at ff on two scan inputs) and port skew (1.007 ns), each in
+  `signoff/pending` ([r12](runs/r12_clock_layers.rst)). The hold miss, the
+  rise of port skew from 0.771 ns and of the tt transitions from 220 pins
+  came from the rev A ECO stage's reroute of 27 clock nets; the reroute is
+  taken out of `eco/reva.tcl` since, and that change has not run.
+- Slow clock nets (three attempts missed; best figure in
+  `signoff/pending`): the leaf copies and SRAM clock buffers stand at their
+  registers, so their parent nets reach across the die. A rebuild with
+  groups and repeaters (run r10) did not route; the clock layers (r12's
+  fresh route) and a reroute in the ECO stage left 27 to 33 nets over the
+  limit (374 pins at ss, the worst 1.10 to 1.38 ns on 3.6 to 4.1 mm of
+  met3 and met4). The cause is their length; repeaters on those nets, or
+  copies fed from branch nets near their registers, are the next step.
+- The signal transitions left after the ECO stage: one pass of repair on
+  the extracted wires took 911 pins to 750; the new pieces were timed with
+  estimated wires, and their detailed routes came out longer. Each ECO
+  pass costs about an hour (a global route of the opened nets reads every
+  routed net first, 15 minutes; each detailed route of the whole design 15
+  to 20).
 - The clock trees spread more than the 0.25 ns aimed at: 90% of the `clk`
   registers lie within 0.68 ns at ss at the clock-tree stage of r08.
 - Paths within 0.3 ns of failing at 12.7 ns (review case R4-6, open): on
-  r11 sign-off's worst is `rst_n` to the core reset synchronizer (+0.056 ns)
-  and the flow's the reset synchronizer to `u_fragmenter/beat_bytes[3]`
-  (+0.124 ns); on r08 the register read of review R3-1 had +0.112 ns.
-- The rev A ECO stage (`make eco-reva`, `eco/`) is not yet part of
-  `make final`. A trial round on r08's route with the fixed trunks repaired
-  122 nets (11 buffers, 97 resized) and stopped at the placement check on six
-  tie cells that the antenna round had put diodes against (now legalized with
-  the tie-cell padding); its antenna repair now uses the flow's diodes, since
-  the global router's left guides that the detailed router refused
-  (`DRT-0352`).
+  r12's rev A database the flow's worst at 12.7 ns is `s_axis_tvalid` to
+  `u_fragmenter/ready` (-0.117 ns), a port path through five repeaters
+  across the die into a register early in the tree (R3-4); on r11 sign-off's
+  worst was `rst_n` to the core reset synchronizer (+0.056 ns).
 - Rev B: `make revb` runs the rounds on rev A's final database at 12.7 ns and
   writes rev B's; a round with nothing to do keeps the start database. No
-  round has run to its end. Rev B's sign-off configuration
-  (`signoff/mistley_frm_revb.toml`) has its `[frozen]` table and goals, with
-  r08's count of 50,460 instances (fill, tap, decap and diode aside), and has
-  not been run.
+  round has run, since rev A is not signed off. Rev B's sign-off
+  configuration (`signoff/mistley_frm_revb.toml`) has its `[frozen]` table
+  and goals, with r12's count of 50,560 instances (fill, tap, decap and
+  diode aside), and has not been run.
 
 Known limits and weaknesses:
 
 - The flow's SDC false-paths the reset pins (so that `test_mode` can stay
   free), while sign-off times them: sign-off's worst setup path at 13.2 ns is
-  `rst_n` to the core reset synchronizer (+0.306 ns on r11, +0.056 ns at
-  12.7 ns), which no repair in the flow sees.
-
+  `rst_n` to the core reset synchronizer (+0.306 ns on r11 and +0.039 ns on
+  r12 at 13.2 ns; +0.056 ns on r11 at 12.7 ns), which no repair in the flow
+  sees. On r12 the port's input buffer drives 81 fF (0.56 ns at ss), and
+  the budget counts from the mean tree arrival, so at 12.7 ns this path
+  is the first that rev B would have to mend.
+- The flow no longer places antenna diodes after global routing: the
+  router's own repair there stopped in its reroute (GRT-0183) in two tries
+  of run r12, and keeps no route after such a stop (the fresh route that
+  followed in the same session stopped with GRT-0172). The diodes go in
+  after detailed routing only (476 nets in r12's first pass).
+- The rev A ECO stage keeps the clock trees as built; the slow clock nets
+  stay for a change to the trees.
 - Under overload the class weights hold while a class region takes two
   standard packets, which is true at four classes. The TDM slot latency
   reaches its limit of 5 cycles after `rad_ready` stalls.
 - A register read crosses the die twice in one core cycle (review R3-1); on
   r07 at 12.7 ns it had +1.156 ns, over the 0.3 ns that review R4-6 asked.
 - The registers behind the `s_axis_*` and `rad_*` ports sit behind logic
-  (review R3-4); on r07 at 12.7 ns their paths had +0.589 ns and more.
+  (review R3-4); on r07 at 12.7 ns their paths had +0.589 ns and more, on
+  r12's rev A database `s_axis_tvalid` to `u_fragmenter/ready` -0.117 ns.
 - Sign-off feeds the block's grid over its own met5 pins, so its IR drop
   leaves out the drop above the block.
 - The Liberty models of the hand-off carry no OCV derate (`write_timing_model`
@@ -159,7 +183,7 @@ rebuilt from the committed files.
 |---|---|
 | `bash .ci/run` | the test command (`make ci`, about 25 minutes): model self-test, lock, design, bench, coverage and mutants, the flow through global placement with its checks, early sign-off, and the tests of the own check scripts on the clock-tree database (`make test-checks`) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each from the last stage whose inputs changed |
-| `make cts`, `make route`, `make final` | clock trees, routing with the antenna diodes, fill and GDS; then the rev A ECO stage at 13.2 ns on that database (`eco/reva.tcl`: transitions, loads, hold and antennas repaired on the extracted wires, clock nets over the limit routed again), which gives rev A's final database `build/mistley_frm/final.odb` (the flow's own stays as `flow_final.odb`), and the routed timing at 12.7 ns with the extracted wires |
+| `make cts`, `make route`, `make final` | clock trees, routing with the antenna diodes, fill and GDS; then the rev A ECO stage at 13.2 ns on that database (`eco/reva.tcl`: transitions, loads, hold and antennas repaired on the extracted wires), which gives rev A's final database `build/mistley_frm/final.odb` (the flow's own stays as `flow_final.odb`), and the routed timing at 12.7 ns with the extracted wires |
 | `make revb` | the rev B ECO rounds at 12.7 ns on rev A's final database, then the touched-instance and frozen-layout checks |
 | `make handoff` | the hand-off views of both revisions, each read back |
 | `make signoff` | everything to GDS, the whole sign-off and the own checks (hours) |
