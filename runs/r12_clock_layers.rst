@@ -295,3 +295,32 @@ wide branch nets. The ECO stage's reroute of the clock nets cost port skew,
 tt and ff transitions and hold, and is taken out of ``eco/reva.tcl`` since
 (not yet run). Record: cell area 0.4753 mm2, power 140.2 mW, wire length
 3.407 m against r07's 0.4443 mm2, 135.22 mW and 3.286 m.
+
+Rev A at 12.7 ns in sign-off
+----------------------------
+
+``signoff run signoff/mistley_frm_revb.toml --only timing`` with r12's rev A
+database copied into rev B's place for that run (not a rev B round): setup
+WNS -0.211 ns and TNS -0.333 ns at ss, three failing endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack at 12.7 ns
+     - what a fix would touch
+   * - ``rst_n`` to ``u_core_reset/stage_n[0]`` (D)
+     - -0.211 ns
+     - the port's input buffer ``input74`` (``buf_4``, 81 fF, 0.56 ns at
+       ss) and the wire to the synchronizer
+   * - ``rst_n`` to ``u_core_reset/_09_/A``
+     - -0.005 ns
+     - the same buffer
+   * - ``s_axis_tvalid`` to ``u_fragmenter/ready``
+     - -0.117 ns
+     - the five repeaters and the gates of the path, 22 instances by the
+       flow's routed timing
+
+Hold at ff -0.024 ns as at 13.2 ns. About 25 instances in all, 0.05% of
+rev A's 50,560, against the 3% that all rev B rounds may touch. IR drop was
+not run at 12.7 ns on r12 (r07: 0.047%).

@@ -33,7 +33,7 @@ models, so those figures are estimates.
 |---|---|---|---|
 | sign-off, rev A | SIGNOFF PASS | whole run on the r12 GDS (after the rev A ECO stage) in both modes at ss, tt and ff: lock, design, size, structure, equivalence, bench, coverage, crossings, gate-level simulation, grid, corners, placement, parasitics, power, macros, mutants, constrained, exceptions, SDC, IR, RTL, routing and LVS pass, and the clock transition at tt now passes too (its r11 pending row removed); DRC passes; antenna (4 nets), electrical (750 pins over 0.5 ns at ss, 1 load), slack (hold -0.024 ns at ff) and clocks (port skew 1.007 ns) miss, and record holds cell area, power, wire length, setup slack and excepted endpoints to r07's figures. Verdict SIGNOFF FAIL, 25 checks passed. Not signed off | `signoff/pending`, [r12](runs/r12_clock_layers.rst) |
 | core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | r12 after the rev A ECO stage: setup +0.039 ns (ss, `rst_n` to the core reset synchronizer, untimed in the flow), hold -0.024 ns (ff, two scan inputs, from the stage's reroute of clock nets); the flow's own database before the stage: setup +0.211 ns, hold +0.038 ns (sign-off `--only clocks,slack,electrical`) | sign-off `slack` |
-| core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, kept at 12.7 ns) | r12's rev A database in the flow's routed timing at 12.7 ns (extracted, equal to sign-off on r07): setup -0.117 ns at ss (`s_axis_tvalid` to `u_fragmenter/ready`, review R4-6), hold -0.024 ns at ff; r11 in sign-off's rev B configuration (`--only timing`): +0.056 ns. No rev B round has run | [r12](runs/r12_clock_layers.rst), [r11](runs/r11_whole_trunks.rst) |
+| core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, kept at 12.7 ns) | r12's rev A database in sign-off's rev B configuration (`--only timing`, the database copied into rev B's place for that run): setup WNS -0.211 ns and TNS -0.333 ns at ss, 3 endpoints (`rst_n` to `u_core_reset/stage_n[0]` -0.211 ns and to its reset gate -0.005 ns; `s_axis_tvalid` to `u_fragmenter/ready` -0.117 ns), hold -0.024 ns at ff; the flow's routed timing gives the last path -0.117 ns too, and 22 instances on its failing path (0.04% of 50,560); r11: +0.056 ns. No rev B round has run | [r12](runs/r12_clock_layers.rst), [r11](runs/r11_whole_trunks.rst) |
 | global routing | no overflow | 0 in r07, r08, r11 and r12 (r12 also after its fresh route of every net) | [r08](runs/r08_designed_trees.rst), [r12](runs/r12_clock_layers.rst) |
 | detailed routing | no violation, no open net | r12: 0 violations after 14 iterations, no open net (sign-off `routing` and LVS pass); 4 nets over the antenna ratio | [r12](runs/r12_clock_layers.rst) |
 | egress throughput | 1000 words per 1000 cycles | 1000 | bench `+test=workload` |
