@@ -293,7 +293,10 @@ both modes, ss, tt and ff (36 minutes). Its verdict line:
 The register-clock transition at tt passes since the registers left the
 wide branch nets. The ECO stage's reroute of the clock nets cost port skew,
 tt and ff transitions and hold, and is taken out of ``eco/reva.tcl`` since
-(not yet run). Record: cell area 0.4753 mm2, power 140.2 mW, wire length
+(not yet run as a whole; a session of the changed round on the flow's
+final database of r12 went through its edits to the global route, 117 new
+and resized cells, 371 nets opened of which 111 are the clock trunks, and
+was stopped there). Record: cell area 0.4753 mm2, power 140.2 mW, wire length
 3.407 m against r07's 0.4443 mm2, 135.22 mW and 3.286 m.
 
 Rev A at 12.7 ns in sign-off
