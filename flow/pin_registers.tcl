@@ -76,54 +76,6 @@ proc fed_by_input_port {register} {
     return 0
 }
 
-# The buffers between an input pin's net and cells moved beside the pin:
-# each buffer whose every load is a moved cell or another such buffer
-proc input_buffers {net moved depth} {
-    set found {}
-    if {$depth > 3} {
-        return $found
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set output [$inst getFirstOutput]
-        if {![is_buffer $inst] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set below [input_buffers [$output getNet] $moved [expr {$depth + 1}]]
-        set all 1
-        foreach load [[$output getNet] getITerms] {
-            if {[$load isInputSignal] && [$load getInst] ni $moved && [$load getInst] ni $below} {
-                set all 0
-            }
-        }
-        if {$all} {
-            lappend found {*}$below $inst
-        }
-    }
-    return $found
-}
-
-# The buffers that drive an output pin's net, back to the first that drives
-# more than the next
-proc output_buffers {net depth} {
-    set found {}
-    if {$depth > 3} {
-        return $found
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {![is_buffer $inst]} continue
-        lappend found $inst
-        foreach input [$inst getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"
-                && [llength [[$input getNet] getITerms]] == 2} {
-                lappend found {*}[output_buffers [$input getNet] [expr {$depth + 1}]]
-            }
-        }
-    }
-    return $found
-}
-
 # Put an instance at a point, kept inside the core
 proc move_to {inst x y} {
     set core [[ord::get_db_block] getCoreArea]
@@ -158,7 +110,6 @@ puts "pin_registers: moved $captures capture registers beside the SRAM read data
 
 # Port registers and the reset synchronizers beside their pins
 set ports 0
-set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -198,15 +149,15 @@ foreach bterm [$block getBTerms] {
         move_to $register $x $y
         incr ports
     }
-    set prefixes {}
     # The reset pins also feed the test-mode bypass gates of their
     # synchronizers. Global placement put those gates by the reset tree:
     # in run r12 the core reset's stood 430 um from rst_n, the port buffer
     # was placed between them, and the path from rst_n to the first
     # synchronizer stage took 0.87 ns (slack +0.039 ns at 13.2 ns in
     # sign-off, -0.211 ns at 12.7 ns). Move the synchronizer's other cells
-    # beside the pin too; the port's buffer follows below.
+    # beside the pin too, so that the port buffer lands there.
     if {[$bterm getName] in {rst_n axil_rst_n}} {
+        set prefixes {}
         foreach register $registers {
             if {[regexp {^(u_\w+_reset/)} [$register getName] -> prefix] && $prefix ni $prefixes} {
                 lappend prefixes $prefix
@@ -223,30 +174,5 @@ foreach bterm [$block getBTerms] {
         }
         puts "pin_registers: moved $gates gates of the [$bterm getName] synchronizer beside its pin"
     }
-    # The port's own buffers go beside the pin with the cells that they
-    # serve. Global placement put them by those cells' first places: in run
-    # r13 the rst_n buffer stood 420 um east of the pin and of both its
-    # loads, and detailed placement only legalizes, so the path kept two
-    # long wires (0.4 ns at ss). A buffer that also serves a cell left in
-    # place stays where it is.
-    if {[llength $registers]} {
-        if {[$bterm getIoType] eq "INPUT"} {
-            set moved $registers
-            foreach inst [$block getInsts] {
-                foreach prefix $prefixes {
-                    if {[string first $prefix [$inst getName]] == 0} {
-                        lappend moved $inst
-                    }
-                }
-            }
-            set buffers [input_buffers $net $moved 0]
-        } else {
-            set buffers [output_buffers $net 0]
-        }
-        foreach buffer $buffers {
-            move_to $buffer $x $y
-            incr port_buffers
-        }
-    }
 }
-puts "pin_registers: moved $ports port and reset registers beside their pins, and $port_buffers of their port buffers"
+puts "pin_registers: moved $ports port and reset registers beside their pins"
