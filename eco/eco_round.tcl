@@ -235,6 +235,165 @@ proc repair_nets {nets margin} {
     }
 }
 
+# Repair transitions and capacitance with each net's wire resistance and
+# capacitance per unit length scaled by its ratio of extracted to estimated
+# wire capacitance at ss (steps of 0.5, from 1 to 5). The violating nets'
+# routes run far longer than the placement estimate that repair uses (run
+# r13: 3 to 5 times on most of them, 1.2 times at the design's median), so
+# repair resized their drivers and split few of them.
+proc wire_cap_ff {name} {
+    return [expr {[[get_nets $name] wire_capacitance [sta::cmd_scene] max] * 1e15}]
+}
+proc scale_signal_rc {factor} {
+    dict for {scene rc} $::base_signal_rc {
+        lassign $rc res cap
+        est::set_h_wire_signal_rc_cmd $scene [expr {$res * $factor}] [expr {$cap * $factor}]
+        est::set_v_wire_signal_rc_cmd $scene [expr {$res * $factor}] [expr {$cap * $factor}]
+    }
+}
+proc repair_nets_scaled {nets margin} {
+    set ::base_signal_rc [dict create]
+    foreach scene [sta::scenes] {
+        dict set ::base_signal_rc $scene [list [est::wire_signal_resistance $scene] [est::wire_signal_capacitance $scene]]
+    }
+    set groups [dict create]
+    dict for {name net} $nets {
+        set extracted [wire_cap_ff $name]
+        est::estimate_parasitic_net [sta::find_net $name]
+        set estimated [wire_cap_ff $name]
+        set ratio [expr {$estimated > 0 ? $extracted / $estimated : 1.0}]
+        set factor [expr {min(5.0, max(1.0, round(2.0 * $ratio) / 2.0))}]
+        dict lappend groups $factor $name
+        progress [format "%s: %s wire %.1f fF extracted, %.1f fF estimated, scale %.1f" \
+            $::round $name $extracted $estimated $factor]
+    }
+    foreach factor [lsort -real [dict keys $groups]] {
+        set group [dict create]
+        scale_signal_rc $factor
+        foreach name [dict get $groups $factor] {
+            dict set group $name [dict get $nets $name]
+            est::estimate_parasitic_net [sta::find_net $name]
+        }
+        sta::delays_invalid
+        repair_nets $group $margin
+        count_edits "transitions and capacitance repaired on [dict size $group] nets at wire scale $factor"
+    }
+    scale_signal_rc 1.0
+    sta::delays_invalid
+}
+
+# Bring each input port's buffers back beside the pin where every cell
+# that they serve stands within 100 um of the pin and a buffer stands
+# farther: such a buffer only lengthens the wires. In run r13 the reset
+# synchronizer and its gates stand at the rst_n pin, but the pin's input
+# buffer stayed 420 um east, where global placement had put it beside the
+# gates' first place, and repair added a buffer half way: two long wires,
+# 0.4 ns of the path to the synchronizer at ss, which sign-off times and
+# the round does not (the flow's constraints leave the reset pins untimed).
+# A port whose loads lie far from its pin keeps its repeaters.
+proc pull_port_buffers {reach_um} {
+    set block $::block
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {$reach_um * $dbu}]
+    set moved {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL RESET}} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        # The buffers from the pin on, first to last, and the pins that
+        # they serve
+        set buffers {}
+        set loads {}
+        set nets [list $net]
+        for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach each $nets {
+                foreach iterm [$each getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set output [$inst getFirstOutput]
+                    if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]
+                        && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend buffers $inst
+                        lappend next [$output getNet]
+                    } else {
+                        lappend loads $iterm
+                    }
+                }
+            }
+            set nets $next
+        }
+        if {![llength $buffers] || [llength $nets]} {
+            continue
+        }
+        set near 1
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            if {abs($x - $px) + abs($y - $py) > $reach} {
+                set near 0
+            }
+        }
+        set far 0
+        foreach inst $buffers {
+            lassign [$inst getLocation] x y
+            if {abs($x - $px) + abs($y - $py) > $reach} {
+                set far 1
+            }
+        }
+        if {!$near || !$far} {
+            continue
+        }
+        # The last buffer first, each half way between its loads and the pin
+        foreach inst [lreverse $buffers] {
+            set sx 0.0
+            set sy 0.0
+            set count 0
+            foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+                if {[$iterm getInst] eq $inst} {
+                    continue
+                }
+                lassign [[$iterm getInst] getLocation] x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+                incr count
+            }
+            lassign [$inst getLocation] old_x old_y
+            set x [expr {int(($sx / $count + $px) / 2)}]
+            set y [expr {int(($sy / $count + $py) / 2)}]
+            $inst setLocation $x $y
+            lappend moved [$inst getName]
+            progress [format "%s: %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, a buffer of %s" $::round [$inst getName] \
+                [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                [$bterm getName]]
+        }
+    }
+    # Estimate the moved cells' nets from their new places, in place of
+    # the extracted wires that they no longer have
+    set nets {}
+    foreach name $moved {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL RESET} && [lsearch -exact $nets $net] < 0} {
+                lappend nets $net
+            }
+        }
+    }
+    foreach net $nets {
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+    sta::delays_invalid
+    return $moved
+}
+
 # Sort the start's violations into signal and clock nets
 lassign [split_clock_nets [violating_nets]] start_violations start_clock_violations
 set start_violating_pins $violating_pins
@@ -413,11 +572,17 @@ dict for {name fields} [touched_cells $start_cells] {
 # The detailed router, started on a routed database, reads the stored wires
 # of nets with a non-default rule wrongly and writes them back with segments
 # missing (run r08's antenna round: 70 of 110 clock trunks open). Once any
-# net is routed again here, those nets are opened and routed afresh too.
+# net is routed again here, those nets are opened too. Those whose pins did
+# not change keep their guides from the flow's global route, so that the
+# detailed router lays them where they were: routed afresh by the global
+# router here, they moved the clock arrivals after the hold repair (a trial
+# on run r13 ended 0.064 ns short of hold at ff on s_axis_tkeep, which the
+# repair had left 0.05 ns over).
+set kept_trunks {}
 if {[dict size $changed_nets]} {
     foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            dict set changed_nets [$net getName] $net
+        if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $changed_nets [$net getName]]} {
+            lappend kept_trunks $net
         }
     }
 }
@@ -440,6 +605,22 @@ dict for {name net} $changed_nets {
 progress "$round: [dict size $changed_nets] nets opened ($opened_clocks clock nets), global routing started"
 global_route -allow_congestion -critical_nets_percentage 0 -congestion_report_file [file join $out ${round}_congestion.rpt]
 progress "$round: opened nets routed globally"
+
+# Open the trunks on their own guides
+set guides 0
+foreach net $kept_trunks {
+    set count [llength [$net getGuides]]
+    if {!$count} {
+        error "eco: $round: trunk [$net getName] has no guide"
+    }
+    incr guides $count
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    dict set changed_nets [$net getName] $net
+}
+progress "$round: [llength $kept_trunks] trunks opened on their $guides guides"
 
 # Route in detail with the flow's settings
 set route_args [list -or_seed $::env(OR_SEED) -verbose 1]
@@ -466,8 +647,8 @@ if {[dict size $changed_nets]} {
     progress "$round: no net changed, wires kept as they were"
 }
 
-# Repair antennas, up to two rounds, with the flow's own diodes
-# (flow/antenna_diode_lib.tcl). The global router's repair here left guides
+# Repair antennas, up to three rounds (two left one net in run r13), with
+# the flow's own diodes (flow/antenna_diode_lib.tcl). The global router's repair here left guides
 # that the detailed router refused (DRT-0352 on run r07). Once this session
 # has routed, the trunks were routed afresh above and keep their wires;
 # otherwise the diode round routes them afresh itself.
@@ -475,7 +656,7 @@ set antennas [check_antennas -report_file [file join $out ${round}_antennas.rpt]
 if {$antennas > 0} {
     source $::env(MISTLEY_FLOW)/antenna_diode_lib.tcl
     set reroute_ndr [expr {[dict size $changed_nets] == 0}]
-    for {set pass 1} {$pass <= 2 && $antennas > 0} {incr pass} {
+    for {set pass 1} {$pass <= 3 && $antennas > 0} {incr pass} {
         progress "$round: $antennas antenna nets, diodes $pass"
         set antennas [mistley_antenna_diodes ${round}_$pass $reroute_ndr]
         set reroute_ndr 0

@@ -15,10 +15,17 @@ foreach line [split [read $stream] \n] {
     }
 }
 close $stream
-# Look for work at 13.2 ns before touching anything
+# Move input port buffers back beside their pins. The flow's constraints
+# leave the reset pins untimed, and in run r13 the rst_n buffer stood
+# 420 um from its pin and synchronizer.
+set pulled [pull_port_buffers 100]
+progress "$round: [llength $pulled] buffers moved beside their input pins"
+
+# Look for other work at 13.2 ns
 lassign [slack_summary slow max] setup_wns
 lassign [slack_summary fast min] hold_wns
-if {$setup_wns >= 0 && $hold_wns >= 0 && [dict size $start_violations] == 0 && ![llength $antenna_pins]} {
+if {$setup_wns >= 0 && $hold_wns >= 0 && [dict size $start_violations] == 0 && ![llength $antenna_pins]
+    && ![llength $pulled]} {
     set nothing_to_do 1
     progress "$round: no setup, hold, transition, capacitance or antenna miss, nothing to do"
     return
@@ -56,11 +63,28 @@ foreach pin_name $antenna_pins {
 }
 count_edits "$buffered SRAM inputs buffered against the antenna ratio"
 
+# Double the size of each buffer whose input is over the ratio, so that its
+# larger gate takes the wire. On run r13 the met1 wire at
+# u_fragmenter/wire652/A (buf_2) stayed at 444.48 against 400 through the
+# diodes of the flow's session and of four diode passes here.
+set upsized 0
+foreach iterm $gate_pins {
+    set inst [$iterm getInst]
+    if {![regexp {^(sky130_fd_sc_hd__(?:clk)?buf_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+        continue
+    }
+    set bigger [[ord::get_db] findMaster $family[expr {2 * $size}]]
+    if {$bigger ne "NULL" && [$inst swapMaster $bigger]} {
+        incr upsized
+    }
+}
+count_edits "$upsized buffers over the antenna ratio at their input upsized"
+
 # Repair the nets that broke the transition or capacitance limit at the
-# start, each with a margin, since the new wires are only estimated from
-# their global routes until they are extracted
-repair_nets $start_violations 20
-count_edits "transitions and capacitance repaired on [dict size $start_violations] nets"
+# start, each with a margin, since the new wires are only estimated until
+# they are extracted, and with each net's wires scaled to its extracted
+# length (repair_nets_scaled in eco_round.tcl)
+repair_nets_scaled $start_violations 20
 
 # Leave the clock nets over the limit as they are. Run r12 routed them
 # again here (opened and routed afresh as they stood): sign-off then found
