@@ -21,7 +21,7 @@ ECO_SPEF_DIR ?=
 # Rev B: rev A's routed database at 12.7 ns, in at most three rounds
 REVB := $(BUILD)/$(DESIGN)_revb
 REVB_PERIOD := 12.7
-REVB_ROUNDS := round1
+REVB_ROUNDS := round1 round2
 REVB_LAST := $(lastword $(REVB_ROUNDS))
 TOUCHED_PCT := 3
 

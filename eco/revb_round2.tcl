@@ -1,0 +1,31 @@
+# Rev B timing ECO, second round
+
+# Repair what the first round left at 12.7 ns, read on its extracted wires:
+# the first round repairs its own new nets on their placement estimate, and
+# its trial on run r13 left one: a wire repeater (clkbuf_1) that it put
+# before an SRAM data input drove 133.9 fF once routed. No cell is moved
+# here; setup and hold are repaired by sizing and buffering alone, as in
+# the first round.
+lassign [slack_summary slow max] setup_wns
+lassign [slack_summary fast min] hold_wns
+if {$setup_wns >= 0 && $hold_wns >= 0 && [dict size $start_violations] == 0} {
+    set nothing_to_do 1
+    progress "$round: no setup, hold, transition or capacitance miss at $::env(CLK_PERIOD_NS) ns, nothing to do"
+    return
+}
+if {[dict size $start_violations]} {
+    repair_nets_scaled $start_violations 20
+} else {
+    progress "$round: no signal net over the transition or capacitance limit"
+}
+lassign [slack_summary slow max] setup_wns
+if {$setup_wns < 0} {
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+        -max_buffer_percent 0.5
+    count_edits "setup repaired"
+} else {
+    progress [format "%s: no setup miss (%.3f ns), none repaired" $round $setup_wns]
+}
+repair_timing -hold -hold_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+count_edits "hold repaired"
+report_round edited
