@@ -271,3 +271,13 @@ markers.
      - 0
      - 0 (router); 1 net over the antenna ratio
      - 0.503 (cells); 13 instances touched, 0.03%
+   * - :doc:`r14_port_buffers_in_placement`
+     - 4
+     - global route stopped with 195 overflow in the flow's first route
+       (GRT-0116); withdrawn
+     - +0.585 after the clock trees
+     -
+     - +0.148 (ff, after the clock trees)
+     - 195
+     -
+     -

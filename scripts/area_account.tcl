@@ -69,22 +69,22 @@ set rules {
     fill {^FILLER_} {__fill_} "fill" 0
     tap {^TAP_} {__tapvpwrvgnd_} "taps" 0
     decap {^DECAP_} {__decap_} "decaps" 0
-    antenna {^(ANTENNA_|antenna_diode_)} {__diode_} "antenna diodes" 1
+    antenna {^(ANTENNA_|antenna_diode_|eco_antenna_diode_)} {__diode_} "antenna diodes" 1
     tie {} {__conb_} "tie cells" 1
     port {^(input|output)[0-9]+$} {__(buf|bufbuf|clkbuf)_} "port buffers" 1
-    hold {(^|/)hold[0-9]+$} {__(dlygate|clkdlybuf|buf|clkbuf)} "hold buffers" 1
-    wire {(^|/)wire[0-9]+$} {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|dlygate|clkdlybuf)[0-9a-z]*_} "repair buffers wire*" 1
-    load_slew {(^|/)load_slew[0-9]+$} {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|dlygate|clkdlybuf)[0-9a-z]*_} "repair buffers load_slew*" 1
-    max_cap {(^|/)max_cap[0-9]+$} {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|dlygate|clkdlybuf)[0-9a-z]*_} "repair buffers max_cap*" 1
-    max_length {(^|/)max_length[0-9]+$} {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|dlygate|clkdlybuf)[0-9a-z]*_} "repair buffers max_length*" 1
-    split {(^|/)split[0-9]+$} {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|dlygate|clkdlybuf)[0-9a-z]*_} "repair buffers split*" 1
-    rebuffer {(^|/)rebuffer[0-9]+$} {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|dlygate|clkdlybuf)[0-9a-z]*_} "repair buffers rebuffer*" 1
+    hold {(^|/)hold[0-9]+$} {__(dlygate|clkdlybuf|dlymetal|buf|clkbuf)} "hold buffers" 1
+    wire {(^|/)wire[0-9]+$} {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|dlygate|clkdlybuf|dlymetal)[0-9a-z]*_} "repair buffers wire*" 1
+    load_slew {(^|/)load_slew[0-9]+$} {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|dlygate|clkdlybuf|dlymetal)[0-9a-z]*_} "repair buffers load_slew*" 1
+    max_cap {(^|/)max_cap[0-9]+$} {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|dlygate|clkdlybuf|dlymetal)[0-9a-z]*_} "repair buffers max_cap*" 1
+    max_length {(^|/)max_length[0-9]+$} {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|dlygate|clkdlybuf|dlymetal)[0-9a-z]*_} "repair buffers max_length*" 1
+    split {(^|/)split[0-9]+$} {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|dlygate|clkdlybuf|dlymetal)[0-9a-z]*_} "repair buffers split*" 1
+    rebuffer {(^|/)rebuffer[0-9]+$} {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|dlygate|clkdlybuf|dlymetal)[0-9a-z]*_} "repair buffers rebuffer*" 1
     pin_buffer {_pin_buffer|_repeater_|_delay_} {__(clkbuf|buf|dlygate|clkdlybuf)} "clock pin, repeater, delay buffers" 1
     clock_load {^clkload[0-9]+$} {__(clkinv|clkbuf|inv|buf)} "clock-tree dummy loads" 1
     clock_tree {(^|/)(clkbuf_|delaybuf_)} {__(clkbuf|clkinv|buf|inv)_} "clock-tree buffers" 1
-    clock_shaped {(^|/)(clock_leaf_copy|clock_group_buffer|clock_repeater|sram_clock_buffer)[0-9]+$} {__clkbuf_} "clock leaf copies, group buffers, repeaters, SRAM clock buffers" 1
+    clock_shaped {(^|/)(clock_leaf_copy|clock_group_buffer|clock_repeater|sram_clock_buffer|clock_fanout)[0-9]+$} {__clkbuf_} "clock leaf copies, fan-out level, group buffers, repeaters, SRAM clock buffers" 1
     sram_pin {(^|/)sram_pin_buffer_[0-9]+$} {__buf_} "SRAM address pin buffers" 1
-    scan_enable {^scan_enable_(leaf|branch)_} {__(buf|bufbuf)_} "scan-enable tree" 1
+    scan_enable {^scan_enable_(leaf|branch)_} {__(buf|bufbuf|clkbuf)_} "scan-enable tree" 1
 }
 set order {logic clock_gate scan resized removed}
 set label [dict create logic "synthesis logic, unchanged" clock_gate "synthesis clock gates, unchanged" \
