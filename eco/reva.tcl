@@ -63,23 +63,6 @@ foreach pin_name $antenna_pins {
 }
 count_edits "$buffered SRAM inputs buffered against the antenna ratio"
 
-# Double the size of each buffer whose input is over the ratio, so that its
-# larger gate takes the wire. On run r13 the met1 wire at
-# u_fragmenter/wire652/A (buf_2) stayed at 444.48 against 400 through the
-# diodes of the flow's session and of four diode passes here.
-set upsized 0
-foreach iterm $gate_pins {
-    set inst [$iterm getInst]
-    if {![regexp {^(sky130_fd_sc_hd__(?:clk)?buf_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
-        continue
-    }
-    set bigger [[ord::get_db] findMaster $family[expr {2 * $size}]]
-    if {$bigger ne "NULL" && [$inst swapMaster $bigger]} {
-        incr upsized
-    }
-}
-count_edits "$upsized buffers over the antenna ratio at their input upsized"
-
 # Repair the nets that broke the transition or capacitance limit at the
 # start, each with a margin, since the new wires are only estimated until
 # they are extracted, and with each net's wires scaled to its extracted
@@ -133,3 +116,22 @@ foreach iterm $gate_pins {
     [$diode findITerm DIODE] connect [$iterm getNet]
 }
 progress "$round: $diodes_placed diodes beside gate pins over the antenna ratio"
+
+# Double the size of each buffer whose input is over the ratio, so that its
+# larger gate takes the wire. On run r13 the met1 wire at
+# u_fragmenter/wire652/A (buf_2) stayed at 444.48 against 400 through the
+# diodes of the flow's session and of four diode passes here. This comes
+# after the timing edits, as the diodes above do: a resized cell before
+# them stops the repair with EST-0104.
+set upsized 0
+foreach iterm $gate_pins {
+    set inst [$iterm getInst]
+    if {![regexp {^(sky130_fd_sc_hd__(?:clk)?buf_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+        continue
+    }
+    set bigger [[ord::get_db] findMaster $family[expr {2 * $size}]]
+    if {$bigger ne "NULL" && [$inst swapMaster $bigger]} {
+        incr upsized
+    }
+}
+progress "$round: $upsized buffers over the antenna ratio at their input upsized"
