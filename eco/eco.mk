@@ -2,14 +2,23 @@
 
 ECO_INPUTS := flow/config.mk flow/func.sdc eco/eco.mk eco/eco_round.tcl
 ECO_THREADS := 12
-ECO_ARGS = NUM_CORES=$(ECO_THREADS) ECO_RCX_MAX=$(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+ECO_ARGS = NUM_CORES=$(ECO_THREADS) ECO_DIODE_END_ITER=$(ECO_DIODE_END_ITER) ECO_RCX_MAX=$(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
            ECO_RCX_MIN=$(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 ECO_RESULTS = $(BUILD)/flow/results/sky130hd/$(DESIGN)/$(1)
 ECO_LOGS = $(BUILD)/flow/logs/sky130hd/$(DESIGN)/$(1)
 
-# Stop a round or its GDS step that runs past these, rather than let it hang
-ECO_TIME_LIMIT := 90m
+# Stop a round or its GDS step that runs past these, rather than let it hang.
+# Run r15's rev A stage took 25 minutes for its first detailed route on
+# twelve threads and was still in its first diode pass at 97 minutes.
+ECO_TIME_LIMIT := 150m
 ECO_GDS_TIME_LIMIT := 30m
+
+# Iterations of the detailed route in each diode pass. In run r15 the first
+# diode pass's route still held 5, then 2, met1 violations beside the new
+# diodes past iteration 46, while the stage's first route had ended clean.
+# A pass that stops here with violations left goes on to the next pass,
+# whose route starts from them.
+ECO_DIODE_END_ITER := 24
 
 # Farthest a new or resized cell may move in legalization, in um
 ECO_MAX_DISPLACEMENT := 50

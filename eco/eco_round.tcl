@@ -658,7 +658,7 @@ if {$antennas > 0} {
     set reroute_ndr [expr {[dict size $changed_nets] == 0}]
     for {set pass 1} {$pass <= 3 && $antennas > 0} {incr pass} {
         progress "$round: $antennas antenna nets, diodes $pass"
-        set antennas [mistley_antenna_diodes ${round}_$pass $reroute_ndr]
+        set antennas [mistley_antenna_diodes ${round}_$pass $reroute_ndr $::env(ECO_DIODE_END_ITER)]
         set reroute_ndr 0
         set report $::env(REPORTS_DIR)/5_route_drc_diodes_${round}_$pass.rpt
         set markers 0
@@ -666,6 +666,7 @@ if {$antennas > 0} {
             set markers [regexp -all -line {^\s*violation type:} [read [set stream [open $report]]]]
             close $stream
         }
+        progress "$round: diode pass $pass left $markers routing violations and $antennas antenna nets"
     }
 }
 progress "$round: $antennas antenna nets left"

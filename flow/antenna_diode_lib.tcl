@@ -6,8 +6,10 @@
 # Here a diode goes beside each gate pin over the ratio, only the nets with a
 # new diode lose their wires, the global router routes those nets alone, and
 # the detailed router routes them against the rest. Returns the number of
-# nets still over the ratio.
-proc mistley_antenna_diodes {round reroute_ndr} {
+# nets still over the ratio. With end_iter the detailed router stops after
+# that many iterations; the flow's own rounds give none and run to the
+# router's default.
+proc mistley_antenna_diodes {round reroute_ndr {end_iter ""}} {
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -148,6 +150,9 @@ global_route -allow_congestion -critical_nets_percentage 0
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc_diodes_$round.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend arguments -or_seed $::env(OR_SEED)
+}
+if {$end_iter ne ""} {
+    lappend arguments -droute_end_iter $end_iter
 }
 detailed_route {*}$arguments
 set left [check_antennas]
