@@ -474,7 +474,10 @@ or answered with the report that shows why not.
        (classes added since). r13: 0.503 mm2 of cells in sign-off (r12
        0.475 mm2), the rise from the tree's 155 fan-out buffers and the
        repair at a 30% margin on fresh routes, which took the flow's
-       transitions from 911 to 299 pins; not accounted by class on r13
+       transitions from 911 to 299 pins; accounted by class on r13's rev
+       A database (+87%: long-wire buffers 29%, resizing 25%, scan 14%,
+       transition buffers 8.5%, clock trees 15%, hold 3%), in the same
+       record
    * - R4-8
      - The routed picture showed only fill.
      - low

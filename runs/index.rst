@@ -281,3 +281,14 @@ markers.
      - 195
      -
      -
+   * - :doc:`r15_reva_eco_extracted_repair`
+     - 4
+     - rev A ECO stage on r13's route: first detailed route clean, cut off
+       by a restart in the first diode pass
+     - +0.641 (ss, 13.2 ns, the stage's estimate after its edits)
+     -
+     - +0.070 (ff, the stage's estimate after its edits)
+     - 0
+     - 0 after the stage's first route; 2 in the first diode pass when cut
+       off
+     -

@@ -118,3 +118,53 @@ finds.
 The hold buffers serve: 237 of the 469 drive a scan input directly (hold in
 shift), and sign-off's hold slack at ff is +0.088 ns. Resizing (18.5%), the
 clock trees (13.1%) and the scan-enable tree were not analysed further.
+
+Run r13's rev A database
+------------------------
+
+``scripts/area_account.tcl``, with the classes added for r13's trees
+(clock fan-out buffers, resized scan-enable buffers, delay cells on repair
+and hold buffers, and the rev A stage's diodes), on r13's rev A final
+database: 51,871 cells and 0.503 mm2, +87% over the 0.269 mm2 of
+synthesis (about 0.234 mm2 of growth). Its main classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - growth (um2)
+     - share of growth
+   * - repair buffers for long wires (``wire*``)
+     - +68,400
+     - 29%
+   * - resized synthesis cells
+     - +59,000
+     - 25%
+   * - scan flops (area over the plain flop)
+     - +32,900
+     - 14%
+   * - repair buffers for transition (``load_slew*``)
+     - +20,000
+     - 8.5%
+   * - clock-tree buffers
+     - +18,900
+     - 8%
+   * - shaped clock trees (fan-out buffers and leaf copies)
+     - +15,500
+     - 6.6%
+   * - hold buffers
+     - +7,000
+     - 3%
+   * - antenna diodes
+     - +1,400
+     - 0.6%
+
+The smaller classes (port buffers, scan-enable tree, dummy loads, tie
+cells) make up the rest; their rows were not kept, and the database was
+lost with the machine that held it. Against r07 the long-wire and
+transition buffers grew by about 18,000 um2 and resizing by about
+26,500 um2: r13 repairs at a 30% margin on fresh routes after global
+routing, which took the flow's transitions from 911 (r12) to 299 pins, and
+sign-off still finds 243 pins over the limit after the rev A stage. So no
+repair buffer was removed here either. The account runs again on run r16's
+rev A database.

@@ -126,9 +126,13 @@ Open (the design is not signed off, and release 1.0 is not declared):
   it, 420 um from the pin and from the synchronizer, since only registers
   and gates were moved to the pin; and the rev A ECO stage's reroute of the
   clock trunks raised the mean clock arrival, from which the reset's budget
-  counts, by 0.125 ns. `flow/pin_registers.tcl` now moves each port's
-  buffers with the cells that it serves (tried on r13's global placement:
-  83 buffers); it changes placement and has not run.
+  counts, by 0.125 ns. Moving each port's buffers with the cells that it
+  serves in placement (run r14, 83 buffers) overflowed the first global
+  route in the dense east region and was withdrawn
+  ([r14](runs/r14_port_buffers_in_placement.rst)); the rev A ECO stage now
+  moves them back beside the pin on the routed database (run r15 moved the
+  two `rst_n` buffers before it was cut off;
+  [r15](runs/r15_reva_eco_extracted_repair.rst)).
 - Slow clock nets (three attempts missed; best figure in
   `signoff/pending`): after the fan-out level, 16 clock nets with 101 pins
   stay over the limit, all long trunks (`clk_regs` branch nets to far SRAM
@@ -136,17 +140,24 @@ Open (the design is not signed off, and release 1.0 is not declared):
 - The signal transitions left after the ECO stage: their nets' routes are
   three to five times their half perimeter, behind drivers that are already
   the largest buffers, and the stage's repair estimates them from placement,
-  so it resizes and does not split them. A repair that reads each net's
-  routed length is the next step.
-- The ECO stage routes the 103 double-width clock trunks afresh whenever it
-  routes anything (the detailed router misreads their stored wires), which
-  moves the clock arrivals after the stage's own timing (r13: mean `clk`
-  arrival +0.125 ns, port skew 0.818 to 0.752 ns).
+  so it resizes and does not split them. The stage now repairs each such
+  net with its wires scaled to its extracted length (a trial on r13's flow
+  database: 243 to 168 pins at ss by the stage's own timing; run r15 was
+  cut off before sign-off).
+- The ECO stage opens the 103 double-width clock trunks whenever it routes
+  anything (the detailed router misreads their stored wires). In r13 the
+  global router routed them afresh, which moved the clock arrivals after
+  the stage's own timing (mean `clk` arrival +0.125 ns, port skew 0.818 to
+  0.752 ns); the unchanged trunks now keep their guides and are routed in
+  detail on them (run r15: 103 trunks on 2,818 guides), not yet measured
+  in sign-off.
 - The clock trees spread more than the 0.25 ns aimed at: 90% of the `clk`
   registers lie within 0.68 ns at ss at the clock-tree stage of r08.
 - Cell area 0.503 mm2 in r13 (r12 0.475, r07 0.444): the fan-out buffers
   and the repair at a 30% margin on fresh routes, which took the flow's
-  transitions from 911 to 299 pins; not yet accounted class by class.
+  transitions from 911 to 299 pins; accounted by class in the cell-area
+  record ([r07 and r13](runs/r07_cell_area.rst)), none removed, since
+  sign-off still finds transitions over the limit.
 - Rev B: a trial of round 1 on r13's rev A (`make revb`, then sign-off's
   rev B configuration) met setup at 12.7 ns (+0.136 ns; it moved the
   `rst_n` buffers back beside the pin) and hold, touched 13 instances and
