@@ -77,7 +77,7 @@ antenna-rounds:
 # capacitance, hold and antennas that the flow left, each repaired on the
 # extracted wires of the routed design. Its result is rev A's final
 # database; the flow's own stays beside it as flow_final.
-final: $(OUT)/final.gds
+final: $(OUT)/reva_clean.done
 $(KEYS)/final.key: FORCE $(OUT)/routed.odb
 	$(call key,$@,$(FINAL_INPUTS) $(KEYS)/route.key)
 $(OUT)/final.gds: $(KEYS)/final.key
@@ -95,17 +95,41 @@ $(OUT)/final.gds: $(KEYS)/final.key
 	cp $(call ECO_RESULTS,$(REVA_VARIANT))/6_final.gds $(OUT)/final.gds.new
 	$(call eco_copy,$(REVA_VARIANT),$(OUT)/final)
 	mv $(OUT)/final.gds.new $@
+	$(MAKE) --no-print-directory routed-timing ROUTED_VARIANT=$(REVA_VARIANT)
+
+# Clean-up round of rev A (eco/reva_clean.tcl, at 13.2 ns): where the ECO
+# stage's last detailed route left violations, the nets at them and around
+# them are routed again, with no cell touched; with none left it keeps the
+# stage's database. Its result replaces rev A's final database and GDS, and
+# rev B starts from it.
+REVA_CLEAN_VARIANT := eco_reva_clean
+$(KEYS)/reva_clean.key: FORCE $(OUT)/final.gds
+	$(call key,$@,eco/reva_clean.tcl $(KEYS)/final.key)
+$(OUT)/reva_clean.done: $(KEYS)/reva_clean.key
+	$(call eco_round,reva_clean,$(REVA_CLEAN_VARIANT),$(call ECO_RESULTS,$(REVA_VARIANT))/6_final.odb,eco/reva_clean.tcl,13.2,)
+	timeout -k 1m $(ECO_GDS_TIME_LIMIT) $(ORFS) $(FINAL_ARGS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=$(REVA_CLEAN_VARIANT) do-gds
+	cp $(call ECO_RESULTS,$(REVA_CLEAN_VARIANT))/reva_clean_touched.tsv $(OUT)/reva_clean_touched.tsv
+	cp $(call ECO_RESULTS,$(REVA_CLEAN_VARIANT))/reva_clean_instances.tsv $(OUT)/final_instances.tsv
+	cp $(call ECO_RESULTS,$(REVA_CLEAN_VARIANT))/6_final.gds $(OUT)/final.gds.new
+	$(call eco_copy,$(REVA_CLEAN_VARIANT),$(OUT)/final)
+	mv $(OUT)/final.gds.new $(OUT)/final.gds
+	rm -f $(KEYS)/eco_revb.key
 	$(MAKE) --no-print-directory routed-timing
+	touch $@
+
+# Rev B starts from the clean-up round's result
+$(KEYS)/eco_revb.key: $(OUT)/reva_clean.done
 
 # Setup and hold of rev A's final database at each corner alone, with
 # extracted parasitics, and the instances that a timing ECO would touch
+ROUTED_VARIANT ?= $(REVA_CLEAN_VARIANT)
 routed-timing:
 	for corner in slow fast; do \
 	  rules=$$([ $$corner = slow ] && echo max || echo min); \
-	  $(ORFS) FLOW_VARIANT=$(REVA_VARIANT) run RUN_SCRIPT=$(REPO)/flow/routed_timing.tcl CORNERS=$$corner \
+	  $(ORFS) FLOW_VARIANT=$(ROUTED_VARIANT) run RUN_SCRIPT=$(REPO)/flow/routed_timing.tcl CORNERS=$$corner \
 	    MISTLEY_RCX_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$$rules.calibre \
 	    RUN_LOG_NAME_STEM=timing_routed_$$corner > /dev/null || exit 1; \
-	  cp $(call ECO_LOGS,$(REVA_VARIANT))/timing_routed_$$corner.log $(OUT)/routed_timing_$$corner.rpt; \
+	  cp $(call ECO_LOGS,$(ROUTED_VARIANT))/timing_routed_$$corner.log $(OUT)/routed_timing_$$corner.rpt; \
 	done
 	grep -h "^routed:\|^tns\|^wns" $(OUT)/routed_timing_*.rpt
 
