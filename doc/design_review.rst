@@ -402,7 +402,11 @@ or answered with the report that shows why not.
        on a fresh global route of every net: 299 pins on the flow's
        database, 243 after the ECO stage (101 of them on clock nets); the
        signal nets left have routes three to five times their half
-       perimeter behind the largest buffers (open)
+       perimeter behind the largest buffers. r16 (the same flow) repairs
+       them in the ECO stage at their extracted length: 126 pins by the
+       stage's own count, but its clean-up round, which routed 99
+       register-file nets again around five shorts, left 209 in sign-off
+       (32 at tt, 4 at ff), the worst 1.813 ns on a rerouted net (open)
    * - R4-4
      - Two nets into SRAM ``addr0`` pins stayed over the met4 side-area ratio
        after five rounds of diodes, since the run-time LEF gives the pin a
@@ -420,8 +424,10 @@ or answered with the report that shows why not.
        stopped with GRT-0183 twice): 476 nets, then 18, then 4 in the
        detailed router's session; the ECO stage's reroute made 32, and its
        two passes left 4. r13: 448, 16 and 3 nets in the router's session,
-       1 after the ECO stage (``u_fragmenter/net652``, 444.48 against 400)
-       (open)
+       1 after the ECO stage (``u_fragmenter/net652``, 444.48 against 400).
+       r16: the ECO stage doubles such a buffer (``wire652`` to ``buf_4``)
+       and its diode pass clears the 5 nets that its reroute made; sign-off's
+       antenna check passes, with no pending row (closed)
    * - R4-5
      - 22 cells lay up to 27.6 um from a tap beside the column gap.
      - medium
@@ -459,7 +465,13 @@ or answered with the report that shows why not.
        yet run), and rev B's first round moves them back by place
        (the trial round on r13: ``rst_n`` +0.138 ns at 12.7 ns in sign-off,
        from -0.261 ns; the core reset's distribution to
-       ``u_fragmenter/beat_bytes[3]`` +0.136 ns, within 0.3 ns): open
+       ``u_fragmenter/beat_bytes[3]`` +0.136 ns, within 0.3 ns). Moving
+       the port buffers in placement overflowed global routing (r14,
+       withdrawn); the rev A ECO stage moves them back by place instead.
+       r16: sign-off passes setup at 13.2 ns, and at 12.7 ns gives
+       +0.139 ns at ss, the core reset's distribution to
+       ``u_fragmenter/beat_bytes[3]`` through 35 repeaters, still within
+       0.3 ns: open
    * - R4-7
      - Cell area grew from 0.269 mm2 at synthesis to 0.444 mm2 routed (+65%).
      - medium
@@ -477,7 +489,8 @@ or answered with the report that shows why not.
        transitions from 911 to 299 pins; accounted by class on r13's rev
        A database (+87%: long-wire buffers 29%, resizing 25%, scan 14%,
        transition buffers 8.5%, clock trees 15%, hold 3%), in the same
-       record
+       record; r16's rev A: 51,939 cells, 0.505 mm2 (+87.6%), by the same
+       classes
    * - R4-8
      - The routed picture showed only fill.
      - low

@@ -7,9 +7,11 @@ edges, is fed over horizontal ``met5`` supply stripes, and takes two related
 clocks. This page gives what you need to place, power, clock and time it. The
 ports and registers are described in :doc:`interface`.
 
-Figures marked r07 come from run r07, the first routed layout of rev A, and
-will be replaced by those of the final run. Figures that rest on the SRAM
-macros' typical-only models are estimates, and are marked so.
+Figures marked r16 come from run r16, rev A's layout after its ECO stage
+and clean-up round (not yet signed off: see the README); those marked r07
+come from run r07, the first routed layout of rev A, and will be replaced
+by those of the final run. Figures that rest on the SRAM macros'
+typical-only models are estimates, and are marked so.
 
 Views
 -----
@@ -155,13 +157,13 @@ obstructs every layer there.
      - rev B, 12.7 ns
      - source
    * - power of the sustained workload
-     - 135.2 mW, 85.5 mW of it in the SRAMs
-     - 138.7 mW
-     - sign-off ``power``, r07
+     - 142.9 mW, 85.5 mW of it in the SRAMs
+     - 146.7 mW, 87.0 mW of it in the SRAMs
+     - sign-off ``power``, r16 (r07: 135.2 and 138.7 mW)
    * - static IR drop inside the block, worst rail
      - 0.046% (0.83 mV)
      - 0.047% (0.84 mV)
-     - sign-off ``ir``, r07
+     - sign-off ``ir``, r16
 
 The specification allows a static drop of 3% per rail (48 mV at 1.60 V) from
 the chip's supply to the cells. Sign-off feeds the block over its own ``met5``
@@ -200,7 +202,8 @@ time the chip with the models, since the block's own sign-off assumes none.
 Balance your tree against the block's insertion delay, from each clock pin
 to the block's register clock pins. The timing models carry it as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin,
-without a driver at the pin. On the r07 database, for a rising edge:
+without a driver at the pin. In rev A's views of run r16 (``make
+build/handoff/reva/views.done``), for a rising edge:
 
 .. list-table::
    :header-rows: 1
@@ -209,17 +212,18 @@ without a driver at the pin. On the r07 database, for a rising edge:
      - ss, earliest to latest (ns)
      - ff, earliest to latest (ns)
    * - ``clk``
-     - 4.28 to 5.34
-     - 1.63 to 1.99
+     - 4.00 to 5.93
+     - 1.52 to 2.17
    * - ``axil_clk``
-     - 4.20 to 5.13
-     - 1.55 to 1.97
+     - 4.24 to 4.65
+     - 1.58 to 1.71
 
-Sign-off measures the mean arrival of ``clk`` at the registers at 4.82 ns at ss
-(r07, with a ``buf_4`` driver at the pin). The clock check of run r07 (``make
-check-clocks``) gave lower figures, 2.94 to 3.58 ns for ``clk`` at ss, because
-it timed the tree without the extracted wires, as the run record "Flow timing
-against sign-off on r07's database" explains. Use the figures above.
+Sign-off measures the mean arrival of ``clk`` at the registers at 4.935 ns at
+ss and 1.859 ns at ff (r16, with a ``buf_4`` driver at the pin), and the
+clock check (``make check-clocks``, extracted wires) gives 4.07 to 6.00 ns
+at ss and 1.54 to 2.19 ns at ff for ``clk``. The spread of ``clk`` is wider
+than the tree was designed for (see the README); r07's views gave 4.28 to
+5.34 ns at ss.
 
 Resets
 ------
@@ -334,8 +338,10 @@ are every ``s_axis_*`` and ``rad_*`` port, the ``s_axil_*`` inputs,
 ``s_axil_rresp[0]`` are tied low, and ``s_axil_wdata[31:24]`` reach no
 register, since no register has those bits. All of them meet their budgets
 in sign-off. The timing models give the arcs for each port. At 20 fF the
-clock-to-output delay from the ``clk`` pin is 5.8 to 11.1 ns at ss and 2.1 to
-4.0 ns at ff (r07), the latest being ``s_axis_tready``.
+clock-to-output delay from the ``clk`` pin is 5.73 to 10.78 ns at ss and
+2.16 to 3.94 ns at ff, and from the ``axil_clk`` pin 5.25 to 6.25 ns and
+1.92 to 2.25 ns (rev A's views of r16; r07 gave 5.8 to 11.1 ns and 2.1 to
+4.0 ns from ``clk``, the latest being ``s_axis_tready``).
 
 TDM mapper
 ----------

@@ -292,3 +292,22 @@ markers.
      - 0 after the stage's first route; 2 in the first diode pass when cut
        off
      -
+   * - :doc:`r16_rebuild_and_clean_up`, rev A ECO stage
+     - 4
+     - rebuilt from an empty folder (r13's flow figures exactly); ECO stage
+       left 5 shorts after its diode pass
+     - +0.639 (ss, 13.2 ns, the stage's own timing)
+     - 0.000
+     - +0.071 (ff, the stage's own timing)
+     - 0
+     - 0 (router); 5 after the stage's diode pass; 0 antenna nets
+     -
+   * - :doc:`r16_rebuild_and_clean_up`, clean-up round and sign-off
+     - 4
+     - GDS and sign-off (rev A, 13.2 ns); rev A at 12.7 ns in sign-off
+     - sign-off +0.515 at 13.2 ns; +0.139 at 12.7 ns
+     - 0.000
+     - +0.069 (ff, sign-off)
+     - 0
+     - 0 (router); 0 antenna nets
+     - 0.505 (cells)

@@ -166,5 +166,37 @@ transition buffers grew by about 18,000 um2 and resizing by about
 26,500 um2: r13 repairs at a 30% margin on fresh routes after global
 routing, which took the flow's transitions from 911 (r12) to 299 pins, and
 sign-off still finds 243 pins over the limit after the rev A stage. So no
-repair buffer was removed here either. The account runs again on run r16's
-rev A database.
+repair buffer was removed here either.
+
+Run r16's rev A database
+------------------------
+
+The same script on run r16's rev A final database (after the ECO stage
+and its clean-up round), in full::
+
+    class                                     cells    area (um2)  growth (um2)     share
+    synthesis logic, unchanged                25338      111710.9          +0.0      0.0%
+    synthesis clock gates, unchanged             17         382.9          +0.0      0.0%
+    scan flops (area over dfxtp)               5263      141265.5      +32925.3     14.0%
+    resized synthesis cells                   10149      107052.7      +59024.1     25.0%
+    synthesis cells removed                      65           0.0        -414.1     -0.2%
+    antenna diodes                              575        1438.9       +1438.9      0.6%
+    tie cells                                    58         217.7        +217.7      0.1%
+    port buffers                                280        2193.4       +2193.4      0.9%
+    hold buffers                                708        6993.0       +6993.0      3.0%
+    repair buffers wire*                       5696       69656.8      +69656.8     29.6%
+    repair buffers load_slew*                  1681       20093.0      +20093.0      8.5%
+    repair buffers max_cap*                     146        1677.9       +1677.9      0.7%
+    clock pin, repeater, delay buffers          188        1458.9       +1458.9      0.6%
+    clock-tree dummy loads                      340        3450.8       +3450.8      1.5%
+    clock-tree buffers                          755       18893.1      +18893.1      8.0%
+    clock leaf copies, fan-out level, group buffers, repeaters, SRAM clock buffers      626       15484.9      +15484.9      6.6%
+    scan-enable tree                            119        2572.5       +2572.5      1.1%
+    synthesized netlist                       40832      268876.6
+    cells of build/mistley_frm/final.odb      51939      504542.6     +235666.0    100.0%
+                                                                      +87.6%
+
+(Rows of zero left out.) It matches r13's account within the rev A ECO
+stage's 64 added and 35 resized cells, and the same reasoning holds: no
+repair buffer was removed while sign-off still finds transitions over the
+limit.

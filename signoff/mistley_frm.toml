@@ -11,11 +11,12 @@ sdc = ["flow/func.sdc"]
 name = "shift"
 sdc = ["flow/shift.sdc"]
 
-# Rev A's final database is the result of the ECO stage of make final (flow
-# variant eco_reva); -D variant=base -D stage=4_cts runs the logic checks on
-# an earlier database of the flow
+# Rev A's final database is the result of the clean-up round that follows
+# the ECO stage of make final (flow variant eco_reva_clean); -D
+# variant=base -D stage=4_cts runs the logic checks on an earlier database
+# of the flow
 [vars]
-variant = "eco_reva"
+variant = "eco_reva_clean"
 stage = "6_final"
 
 [files]

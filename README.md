@@ -9,9 +9,9 @@ ACM controller switches without losing a fragment. The block is one flat level,
 (75.8 MHz), and rev B raises it to 12.7 ns (78.7 MHz) by timing ECO on rev A's
 routed database. This repository is built with `NUM_CLASSES` = 4.
 
-![Routed layout of run r13](runs/final.png)
+![Routed layout of run r16](runs/final.png)
 
-The picture shows rev A's final database of run r13, fill hidden: the packet
+The picture shows rev A's final database of run r16, fill hidden: the packet
 buffer as two columns of four SRAM rows west of centre, with the capture
 registers along the read channels, the two TDM macros at the north edge, the
 logic in the east region, and the met4/met5 grid in light grey. The placed
@@ -20,30 +20,32 @@ its global route [runs/congestion.png](runs/congestion.png).
 
 ## Targets and results
 
-The sign-off figures come from run r13, built by `make final` from the files
-of commit `49a9494` with the RTL frozen at commit `64799ad` (the last steps
-of its rev A ECO stage's recipe were run as `make -n final` lists them,
-after the stage's session stopped on its last line; see the record), and
-from the whole sign-off run of its GDS with the configuration of the commit
-that adds run r13's record ([r13](runs/r13_fanout_and_fresh_repair.rst)).
-Figures marked r12, r11, r08 or r07 come from those runs. Paths through the SRAMs and the SRAM power rest on typical-only
-models, so those figures are estimates.
+The sign-off figures come from run r16, built by `make route` and
+`make final` from an empty build folder with the RTL frozen at commit
+`64799ad`: the flow and the rev A ECO stage from the files of commit
+`50bacdf`, the clean-up round after the stage from those of commit
+`6a74492` ([r16](runs/r16_rebuild_and_clean_up.rst)), and from the whole
+sign-off run of its GDS (`signoff run signoff/mistley_frm.toml --record`)
+with the configuration of the commit that adds run r16's record.
+Figures marked r13, r12, r11, r08 or r07 come from those runs. Paths
+through the SRAMs and the SRAM power rest on typical-only models, so those
+figures are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| sign-off, rev A | SIGNOFF PASS | whole run on the r13 GDS (after the rev A ECO stage) in both modes at ss, tt and ff: lock, design, size, structure, equivalence, bench, coverage, crossings, gate-level simulation, grid, corners, placement, parasitics, power, macros, mutants, constrained, exceptions, SDC, IR, RTL, routing, LVS, DRC and goals pass, and loads and hold now pass too; setup (-0.011 ns at ss, `rst_n`), transitions (243 pins over 0.5 ns at ss), antenna (1 net) and port skew (0.752 ns at ss) miss; `record` failed only on its pending row, since the run wrote r13's figures. Verdict SIGNOFF FAIL, 25 checks passed. Not signed off | `signoff/pending`, [r13](runs/r13_fanout_and_fresh_repair.rst) |
-| core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | r13 after the rev A ECO stage: setup -0.011 ns (ss, `rst_n` to the core reset synchronizer, untimed in the flow; the stage's reroute of the clock trunks raised the mean arrival that the reset budget counts from by 0.125 ns), hold +0.011 ns (ff); the flow's own database before the stage: setup +0.126 ns, hold -0.023 ns (sign-off `--only clocks,slack,electrical`) | sign-off `slack`, [r13](runs/r13_fanout_and_fresh_repair.rst) |
-| core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, kept at 12.7 ns) | r13's rev A database in sign-off at 12.7 ns: setup WNS -0.261 ns and TNS -0.274 ns at ss, 2 endpoints (both `rst_n` to the core reset synchronizer), hold +0.011 ns at ff. A trial of rev B's first round on that database (rev A is not signed off): setup +0.136 ns, TNS 0, hold +0.025 ns, 13 instances touched (0.03% of 51,314), `[frozen]` passes; it misses transitions (241 pins), one load that its own repair made, antenna (1 net) and port skew (0.767 ns), so rev B is not signed off either | [r13](runs/r13_fanout_and_fresh_repair.rst), [rev B trial](runs/r13_revb_round1.rst) |
-| global routing | no overflow | 0 in r07, r08, r11, r12 and r13 (r13 after two passes of repair and a fresh route of every net; its first try stopped with 209 overflow in the second pass, see the record) | [r08](runs/r08_designed_trees.rst), [r13](runs/r13_fanout_and_fresh_repair.rst) |
-| detailed routing | no violation, no open net | r13: 0 violations after 25 iterations, no open net (sign-off `routing` and LVS pass); 1 net over the antenna ratio after the rev A ECO stage | [r13](runs/r13_fanout_and_fresh_repair.rst) |
+| sign-off, rev A | SIGNOFF PASS | whole run on the r16 GDS (after the rev A ECO stage and its clean-up round) in both modes at ss, tt and ff: lock, design, size, structure, equivalence, bench, crossings, coverage, placement, grid, parasitics, corners, power, macros, gate-level simulation, constrained, exceptions, SDC, mutants, IR, routing, RTL, LVS, DRC and goals pass (25); setup (+0.515 ns) and antenna (no net over the ratio) failed only on their pending rows, which the run showed closed, and pass with the rows removed (`--only antenna,slack`); transitions (209 pins over 0.5 ns at ss) and port skew (0.790 ns at ss) stay open in `signoff/pending`; `record` wrote r16's figures to `runs/signoff.csv`. Verdict SIGNOFF FAIL. Not signed off | `signoff/pending`, [r16](runs/r16_rebuild_and_clean_up.rst) |
+| core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | r16: setup +0.515 ns at ss, hold +0.069 ns at ff, 0 failing endpoints in both modes (`rst_n` now meets: the rev A ECO stage moves its input buffers beside the pin) | sign-off `slack`, [r16](runs/r16_rebuild_and_clean_up.rst) |
+| core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, 15 ps above 3% of 12.7 ns, kept) | r16's rev A database in sign-off at 12.7 ns (`slack`, `clocks`, `electrical`, `ir`, `power`): setup +0.139 ns at ss (the core reset's distribution to `u_fragmenter/beat_bytes[3]`), TNS 0, hold +0.069 ns at ff, 0 failing endpoints, so no rev B round has a setup or hold path to mend; transitions (209 pins) and port skew (0.790 ns) miss as at 13.2 ns. The rev B rounds have not run on r16; a trial of round 1 on r13's rev A touched 13 instances (0.03%) | [r16](runs/r16_rebuild_and_clean_up.rst), [rev B trial on r13](runs/r13_revb_round1.rst) |
+| global routing | no overflow | 0 in r07, r08, r11, r12, r13 and r16 (after two passes of repair and a fresh route of every net) | [r08](runs/r08_designed_trees.rst), [r13](runs/r13_fanout_and_fresh_repair.rst) |
+| detailed routing | no violation, no open net | r16: the flow's route 0 violations after 27 iterations; the rev A ECO stage left 5 shorts beside a new diode, which the clean-up round removed (0 violations, 0 antenna nets); sign-off `routing`, LVS, DRC and antenna pass | [r16](runs/r16_rebuild_and_clean_up.rst) |
 | egress throughput | 1000 words per 1000 cycles | 1000 | bench `+test=workload` |
 | capacity request to acknowledge | 4 cycles or fewer | 3 cycles | `make check-latency` |
 | TDM slot read to egress pin | 5 cycles or fewer | 5 at most (measured, not proved) | `make check-latency` |
-| cells | about 36,000 (ceiling 72,000) | 40,842 at synthesis | [r01](runs/r01_trial_synthesis.rst) |
+| cells | about 36,000 (ceiling 72,000) | 40,842 at synthesis; 51,374 in r16's rev A (fill, tap, decap and diodes aside) | [r01](runs/r01_trial_synthesis.rst), [r16](runs/r16_rebuild_and_clean_up.rst) |
 | utilization at the floorplan | 48% of a 4:3 core | 48.1%, core 2,850.6 x 2,135.2 um, die 2,871.1 x 2,158.3 um | `make check-floorplan` |
-| static IR drop | 3% per rail | passes in r08, r11, r12 and r13 at 13.2 ns; r07: 0.046% at 13.2 ns (135.2 mW) and 0.047% at 12.7 ns (138.7 mW), fed over the block's met5 pins; estimates, as the SRAM power is | sign-off `ir` |
-| clock trees | transition 150 ps at tt; port skew 0.5 ns (sign-off) | r13: every register clock pin within 150 ps at tt (r07: 843 ps on 300); port skew 0.752 ns at ss after the rev A ECO stage, 0.818 ns before it (r12: 1.007 ns); tt passes | sign-off `clocks`, `doc/implementation.rst` |
-| scan | every flop on a chain, eight chains | 97 flops on chain 0 (`axil_clk`), 738 on each of chains 1 to 7; a flush passes on the routed netlist of r08 | `make check-scan` |
+| static IR drop | 3% per rail | r16: 0.046% (0.83 mV, 142.9 mW, 85.5 mW of it in the SRAMs) at 13.2 ns and 0.047% (0.84 mV, 146.7 mW) at 12.7 ns, fed over the block's met5 pins; estimates, as the SRAM power is | sign-off `ir`, `power` |
+| clock trees | transition 150 ps at tt; port skew 0.5 ns (sign-off) | r16: every register clock pin within 150 ps at tt (worst 74 ps); port skew 0.790 ns at ss (14 of 240 port registers over; r13 0.752 ns); `clk` insertion 4.07 to 6.00 ns at ss (mean 4.94), 1.54 to 2.19 ns at ff (mean 1.86) | sign-off `clocks`, `make check-clocks`, `doc/implementation.rst` |
+| scan | every flop on a chain, eight chains | 97 flops on chain 0 (`axil_clk`), 738 on each of chains 1 to 7; a flush passes on the routed netlist of r16 | `make check-scan` |
 | bench, coverage, mutants | pass; 90% of lines and branches | pass; 100% of lines, 99.7% of branches; mutants 30 of 30 and 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
 
 ## RTL freeze
@@ -88,20 +90,31 @@ Closed:
   (run r08; [record](runs/r08_designed_trees.rst)).
 - The hand-off views of both revisions (`make handoff`, tried on r07) and the
   integration notes (`doc/integration.rst`, with r07's figures).
-- The rev A ECO stage is part of `make final` (`eco/reva.tcl`): it repairs
-  transitions, loads and hold on the extracted wires of the flow's final
-  database, buffers SRAM inputs and puts diodes beside gate pins over the
-  antenna ratio, reroutes what changed (the clock trunks afresh), refills
-  and writes rev A's final database (run r13: 4 cells added and 28
-  resized, 0.06% of the instances, 18 diodes;
-  [record](runs/r13_fanout_and_fresh_repair.rst)).
+- The rev A ECO stage is part of `make final` (`eco/reva.tcl`): it moves
+  input port buffers back beside their pins, repairs transitions and loads
+  with each net's wires scaled to its extracted length, repairs hold, puts
+  diodes beside gate pins over the antenna ratio and doubles buffers whose
+  input breaks it, routes what changed with the unchanged clock trunks on
+  their own guides, refills and writes rev A's final database (run r16: 64
+  cells added, 35 resized and 6 moved, 0.20% of the instances, 10 diodes).
+  A clean-up round after it (`eco/reva_clean.tcl`) routes again the nets at
+  the stage's last detailed-route violations (r16: 5 shorts beside a new
+  diode, 99 nets, then 0 violations and 0 antenna nets, no cell touched;
+  [record](runs/r16_rebuild_and_clean_up.rst)).
 - Register clock pins within the 150 ps transition at tt: every register
   on a branch net wider than a leaf gets a copy of the branch buffer
   (run r12).
 - Clock nets on the clock layers: a fresh global route after the repairs
   (run r12: met1 and met2 guides of the clock nets without registers
   39,185 um before it, 28,987 um after).
-- The routed picture without fill (`runs/final.png`, r13).
+- The routed picture without fill (`runs/final.png`, r16).
+- Setup at 13.2 ns in sign-off: `rst_n`'s input buffers now stand beside
+  the pin (run r16); antenna in sign-off: no net over the ratio (run r16).
+  Their pending rows are removed.
+- The flow repeats at a fixed thread count: run r16, rebuilt from an empty
+  build folder on a new machine, gave run r13's figures at every stage up
+  to the flow's final database
+  ([record](runs/r16_rebuild_and_clean_up.rst)).
 - The cell area from synthesis to routing, accounted by cause
   ([record](runs/r07_cell_area.rst)); `scripts/area_account.tcl` now has
   classes for the shaped clock trees and resized repair buffers.
@@ -118,65 +131,60 @@ Closed:
 
 Open (the design is not signed off, and release 1.0 is not declared):
 
-- Sign-off of rev A on run r13 misses setup (-0.011 ns at 13.2 ns on
-  `rst_n`), transitions (243 pins over 0.5 ns at ss, 88 at tt, 39 at ff),
-  antenna (1 net) and port skew (0.752 ns), each in `signoff/pending`
-  ([r13](runs/r13_fanout_and_fresh_repair.rst)).
-- The `rst_n` path: the pin's input buffer stays where global placement put
-  it, 420 um from the pin and from the synchronizer, since only registers
-  and gates were moved to the pin; and the rev A ECO stage's reroute of the
-  clock trunks raised the mean clock arrival, from which the reset's budget
-  counts, by 0.125 ns. Moving each port's buffers with the cells that it
-  serves in placement (run r14, 83 buffers) overflowed the first global
-  route in the dense east region and was withdrawn
-  ([r14](runs/r14_port_buffers_in_placement.rst)); the rev A ECO stage now
-  moves them back beside the pin on the routed database (run r15 moved the
-  two `rst_n` buffers before it was cut off;
-  [r15](runs/r15_reva_eco_extracted_repair.rst)).
-- Slow clock nets (three attempts missed; best figure in
-  `signoff/pending`): after the fan-out level, 16 clock nets with 101 pins
-  stay over the limit, all long trunks (`clk_regs` branch nets to far SRAM
-  clock buffers and leaf copies, about 1.9 mm, and the `axil_clk` trunks).
-- The signal transitions left after the ECO stage: their nets' routes are
-  three to five times their half perimeter, behind drivers that are already
-  the largest buffers, and the stage's repair estimates them from placement,
-  so it resizes and does not split them. The stage now repairs each such
-  net with its wires scaled to its extracted length (a trial on r13's flow
-  database: 243 to 168 pins at ss by the stage's own timing; run r15 was
-  cut off before sign-off).
-- The ECO stage opens the 103 double-width clock trunks whenever it routes
-  anything (the detailed router misreads their stored wires). In r13 the
-  global router routed them afresh, which moved the clock arrivals after
-  the stage's own timing (mean `clk` arrival +0.125 ns, port skew 0.818 to
-  0.752 ns); the unchanged trunks now keep their guides and are routed in
-  detail on them (run r15: 103 trunks on 2,818 guides), not yet measured
-  in sign-off.
-- The clock trees spread more than the 0.25 ns aimed at: 90% of the `clk`
-  registers lie within 0.68 ns at ss at the clock-tree stage of r08.
-- Cell area 0.503 mm2 in r13 (r12 0.475, r07 0.444): the fan-out buffers
+- Sign-off of rev A on run r16 misses transitions (209 pins over 0.5 ns
+  at ss, 32 at tt, 4 at ff) and port skew (0.790 ns), each in
+  `signoff/pending` ([r16](runs/r16_rebuild_and_clean_up.rst)).
+- Transitions: the rev A ECO stage repairs each net over the limit with
+  its wires scaled to its extracted length (299 pins to 126 by its own
+  count), but its clean-up round routed 99 register-file nets again
+  around five shorts that the stage's diode pass had left beside a new
+  diode, and the new routes of some of them are long: the worst pin,
+  1.813 ns at ss, is on one of them (`u_regfile/_03068_`, a `buf_8`
+  with 12 loads). In r13, 101 of the 243 pins were on 16 long clock
+  nets (three attempts at those missed).
+- Port skew: the late port registers (`u_regfile/rd_err`,
+  `u_fragmenter/in_data`, `in_keep`) hang on level-5 and level-6 branch
+  nets of `clk_regs` of 0.24 to 0.56 pF, whose buffers stand in the
+  packet-buffer columns while their loads lie up to 1.3 mm away in the
+  west strip (0.72 and 1.08 ns a level against about 0.31 ns), and the
+  early ones (`acm_ack`, `acm_ack_frame`) on leaf copies one level
+  shallower than a leaf (clock-tree database of r16, placement estimate
+  at ss). The tree's shape has to change: branch buffers for the west
+  strip in the strip, and leaf copies as deep as a leaf. Not yet made.
+- The clock trees spread more than the 0.25 ns aimed at: `clk` insertion
+  spreads 1.93 ns at ss on r16 (4.07 to 6.00 ns), for the same reason.
+- Cell area 0.505 mm2 in r16 (r13 0.503, r12 0.475, r07 0.444): the fan-out buffers
   and the repair at a 30% margin on fresh routes, which took the flow's
   transitions from 911 to 299 pins; accounted by class in the cell-area
   record ([r07 and r13](runs/r07_cell_area.rst)), none removed, since
-  sign-off still finds transitions over the limit.
-- Rev B: a trial of round 1 on r13's rev A (`make revb`, then sign-off's
-  rev B configuration) met setup at 12.7 ns (+0.136 ns; it moved the
-  `rst_n` buffers back beside the pin) and hold, touched 13 instances and
-  passed `[frozen]` and the own layout checks, but added a `clkbuf_1` on an
-  SRAM input net that drives 133.9 fF on its routed wires (3.29 ns at the
-  pin); a second round that repairs on the first round's extracted wires
-  is written into neither `eco/` nor the `Makefile` yet. The rounds run for
-  real from rev A's signed-off database. Within 0.3 ns of failing at
-  12.7 ns after the trial: the core reset's distribution to
-  `u_fragmenter/beat_bytes[3]` (+0.136 ns) and `rst_n` (+0.138 ns)
-  (review case R4-6, open).
+  sign-off still finds transitions over the limit. r16's rev A: 51,939
+  cells, 0.505 mm2 (+87.6%), by the same classes.
+- Rev B: the rounds have not run on r16's rev A. A trial of round 1 on
+  r13's rev A met setup at 12.7 ns (+0.136 ns) and hold, touched 13
+  instances and passed `[frozen]` and the own layout checks, but added a
+  `clkbuf_1` on an SRAM input net that drives 133.9 fF on its routed
+  wires; a second round, which repairs on the first round's extracted
+  wires, is now part of `make revb` (`eco/revb_round2.tcl`) and has not
+  run. In sign-off at 12.7 ns r16's rev A has no failing endpoint; the
+  core reset's distribution to `u_fragmenter/beat_bytes[3]` (+0.139 ns)
+  lies within 0.3 ns of failing (review case R4-6, open). The rev B
+  configuration's instance count (51,374) is r16's rev A.
+- Hand-off views: rev A's were built on r16 and read back (`make
+  build/handoff/reva/views.done`); rev B's wait for its database, and
+  `doc/integration.rst` still gives r07's figures.
 Known limits and weaknesses:
 
 - The flow's SDC false-paths the reset pins (so that `test_mode` can stay
-  free), while sign-off times them: sign-off's worst setup path at 13.2 ns is
-  `rst_n` to the core reset synchronizer (+0.306 ns on r11, +0.039 ns on
-  r12, -0.011 ns on r13), which no repair in the flow or the rev A ECO
-  stage sees. Rev B's first round moves such a port's buffers back beside
-  the pin by place, not by timing.
+  free), while sign-off times them: sign-off's worst setup path at 13.2 ns
+  was `rst_n` to the core reset synchronizer (+0.306 ns on r11, +0.039 ns
+  on r12, -0.011 ns on r13), which no repair in the flow sees. The rev A
+  ECO stage and rev B's first round move such a port's buffers back beside
+  the pin by place, not by timing (r16: met).
+- The rev A ECO stage's diode passes and its clean-up round route the 103
+  double-width clock trunks again on their own guides whenever they route
+  anything, since the detailed router misreads their stored wires; the
+  trunks' detailed route is most of each pass's time (about 25 minutes on
+  twelve threads).
 - The flow no longer places antenna diodes after global routing: the
   router's own repair there stopped in its reroute (GRT-0183) in two tries
   of run r12, and keeps no route after such a stop (the fresh route that
