@@ -466,9 +466,10 @@ The runs record gives each round's WNS, TNS and instances touched.
      - 3 at most
      - the specification's limit
    * - instances touched
-     - 3% of rev A's instances over all rounds together, about 1,200
-     - the specification's limit, fill, tap and decap cells aside, of about
-       40,000 instances (estimate until rev A is routed)
+     - 3% of rev A's instances over all rounds together: 1,541 of the
+       51,374 in run r16's rev A (about 1,200 of 40,000 estimated at
+       synthesis)
+     - the specification's limit, fill, tap, decap and diode cells aside
    * - target of rev A synthesis, placement and repair
      - 12.7 ns with 0.396 ns setup uncertainty
      - the rev B sign-off period and uncertainty

@@ -242,3 +242,7 @@ routed netlist (``make check-scan``), and ``make check-clocks`` gives
 Rev A is not signed off: transitions and port skew stay open with their
 causes in ``signoff/pending``. The rev B rounds did not run on r16 in this
 run.
+
+The flow's routed timing of the same database at 12.7 ns (``make
+routed-timing``, extracted at each corner in a session of its own) gives
++0.139 ns at ss on the same path, equal to sign-off's WNS.

@@ -26,7 +26,7 @@ The sign-off figures come from run r16, built by `make route` and
 `50bacdf`, the clean-up round after the stage from those of commit
 `6a74492` ([r16](runs/r16_rebuild_and_clean_up.rst)), and from the whole
 sign-off run of its GDS (`signoff run signoff/mistley_frm.toml --record`)
-with the configuration of the commit that adds run r16's record.
+with the configuration of commit `a01f5e5`, which adds run r16's record.
 Figures marked r13, r12, r11, r08 or r07 come from those runs. Paths
 through the SRAMs and the SRAM power rest on typical-only models, so those
 figures are estimates.
@@ -73,7 +73,10 @@ Closed:
   back; [record](runs/r07_timing_correlation.rst)). On r13's rev A at
   12.7 ns the rev B round's own timing gives +0.142 ns at ss, as sign-off's
   worst register path does; the reset pins, which the flow's constraints
-  leave untimed, are the one difference.
+  leave untimed, are the one difference. On r16's rev A at 12.7 ns the
+  flow's routed timing (`make routed-timing`) gives +0.139 ns at ss on the
+  core reset's distribution to `u_fragmenter/beat_bytes[3]`, equal to
+  sign-off's WNS at the same period and corner.
 - The cause of r08's 70 open clock nets: the detailed router, started on a
   routed database in the antenna round's own session, reads the stored wires
   of the double-width trunks wrongly and writes them back with segments
@@ -219,7 +222,7 @@ rebuilt from the committed files.
 |---|---|
 | `bash .ci/run` | the test command (`make ci`, about 25 minutes): model self-test, lock, design, bench, coverage and mutants, the flow through global placement with its checks, early sign-off, and the tests of the own check scripts on the clock-tree database (`make test-checks`) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each from the last stage whose inputs changed |
-| `make cts`, `make route`, `make final` | clock trees, routing with the antenna diodes, fill and GDS; then the rev A ECO stage at 13.2 ns on that database (`eco/reva.tcl`: transitions, loads, hold and antennas repaired on the extracted wires), which gives rev A's final database `build/mistley_frm/final.odb` (the flow's own stays as `flow_final.odb`), and the routed timing at 12.7 ns with the extracted wires |
+| `make cts`, `make route`, `make final` | clock trees, routing with the antenna diodes, fill and GDS; then the rev A ECO stage at 13.2 ns on that database (`eco/reva.tcl`: port buffers moved beside their pins; transitions, loads, hold and antennas repaired on the extracted wires) and its clean-up round (`eco/reva_clean.tcl`: the nets at the stage's last detailed-route violations routed again), which give rev A's final database `build/mistley_frm/final.odb` (the flow's own stays as `flow_final.odb`), and the routed timing at 12.7 ns with the extracted wires (about 4 hours from an empty folder on this machine's 15 cores, run r16) |
 | `make revb` | the rev B ECO rounds at 12.7 ns on rev A's final database, then the touched-instance and frozen-layout checks |
 | `make handoff` | the hand-off views of both revisions, each read back |
 | `make signoff` | everything to GDS, the whole sign-off and the own checks (hours) |
