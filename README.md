@@ -26,7 +26,10 @@ The sign-off figures come from run r16, built by `make route` and
 `50bacdf`, the clean-up round after the stage from those of commit
 `6a74492` ([r16](runs/r16_rebuild_and_clean_up.rst)), and from the whole
 sign-off run of its GDS (`signoff run signoff/mistley_frm.toml --record`)
-with the configuration of commit `a01f5e5`, which adds run r16's record.
+with the configuration of commit `a01f5e5`, which adds run r16's record
+(the run itself still had the setup and antenna rows in `signoff/pending`,
+which it showed closed; that commit removes them, and a run of those two
+checks alone then passed).
 Figures marked r13, r12, r11, r08 or r07 come from those runs. Paths
 through the SRAMs and the SRAM power rest on typical-only models, so those
 figures are estimates.
