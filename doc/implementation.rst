@@ -129,9 +129,10 @@ plan:
   bypass gates go beside the pin with it (r12: 430 um away). The port
   buffers stayed where global placement had put them, since they are made
   before it and detailed placement only legalizes (r13: ``rst_n``'s buffer
-  420 um from the pin, 0.80 ns from pin to the first stage at ss), so the
-  port buffers now go beside the pin with the cells that they serve, where
-  they serve nothing else (not yet run).
+  420 um from the pin, 0.80 ns from pin to the first stage at ss). Moving
+  them beside the pin in placement overflowed global routing (run r14), so
+  the rev A ECO stage moves them on the routed database instead, where
+  they serve nothing else (run r16: ``rst_n`` met at 13.2 ns).
 
 The tree of run r08 after the clock-tree stage, with placement parasitics:
 
@@ -164,6 +165,17 @@ the west column arrive last. It is above the 0.25 ns the tree was aimed at.
 An attempt to delay the early leaves with delay cells (753 cells in four
 rounds on r07's placement) left the 1st and 99th percentiles where they were,
 because many early registers hang on branch nets, and was dropped.
+
+On run r16's rev A (extracted wires, ``make check-clocks``) ``clk``
+arrives at its registers between 4.07 and 6.00 ns at ss (mean 4.94 ns) and
+between 1.54 and 2.19 ns at ff (mean 1.86 ns), and sign-off's port skew is
+0.790 ns against 0.5 ns. The late end hangs on level-5 and level-6 branch
+nets of 0.24 to 0.56 pF whose buffers the builder put in the packet-buffer
+columns while their leaves lie in the west strip up to 1.3 mm away (0.72
+and 1.08 ns a level, against about 0.31 ns), and the early end on leaf
+copies, one level shallower than a leaf. The plan for the next tree:
+branch buffers for the west strip placed in the strip, and leaf copies as
+deep as a leaf; it needs a new run from the clock-tree stage.
 
 Resets
 ------
