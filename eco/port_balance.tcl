@@ -10,7 +10,9 @@
 # within reach um whose registers arrive nearer the mean, at most four to a
 # leaf in a pass, for up to three passes. The two clock nets of each move
 # are estimated from their placement until the round extracts them again,
-# and are routed again by the round (eco_reroute). Uses the procedures of
+# and are routed again by the round (eco_reroute). Every other net keeps
+# the start's extracted wires (::spef_files); the round's other edits come
+# after this step, since the timer's parasitics are laid anew here. Uses the procedures of
 # flow/clock_balance.tcl.
 proc eco_balance_port_registers {clock window reach} {
     set block [ord::get_db_block]
@@ -52,7 +54,6 @@ proc eco_balance_port_registers {clock window reach} {
         }
         set moved 0
         set taken [dict create]
-        set changed {}
         foreach inst $registers {
             set arrival [dict get $arrivals [$inst getName]]
             if {abs($arrival - $mean) <= $window} continue
@@ -84,18 +85,31 @@ proc eco_balance_port_registers {clock window reach} {
             $clock_pin connect $best
             foreach net [list $old $best] {
                 dict set ::eco_reroute [$net getName] $net
-                if {[lsearch -exact $changed $net] < 0} {
-                    lappend changed $net
-                }
             }
             dict incr taken [$best getName]
             incr moved
             progress [format "%s: %s from %.3f ns onto %s" $::round [$inst getName] $arrival [$best getName]]
         }
-        foreach net $changed {
-            est::estimate_parasitic_net [sta::find_net [$net getName]]
+        # The timer's parasitics afresh after connections changed behind
+        # it, as at the round's start: with only the changed nets estimated
+        # again, the repair that follows stops on them (EST-0104,
+        # inconsistent parasitics state; run r17's first make final). The
+        # extracted wires are read again for every other net (read_spef
+        # warns, STA-1651, of each moved pin on its old net), and every net
+        # changed so far is then estimated from its placement. Tried on
+        # run r17's clock-tree database with its placement estimate
+        # written and read back as the start's files: 389 registers moved,
+        # and the repair that followed ran through.
+        if {$moved} {
+            estimate_parasitics -placement
+            foreach {corner spef} $::spef_files {
+                read_spef -corner $corner $spef
+            }
+            dict for {name net} $::eco_reroute {
+                est::estimate_parasitic_net [sta::find_net $name]
+            }
+            sta::delays_invalid
         }
-        sta::delays_invalid
         incr total_moved $moved
         if {!$moved} break
     }

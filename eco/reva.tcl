@@ -15,25 +15,27 @@ foreach line [split [read $stream] \n] {
     }
 }
 close $stream
-# Move input port buffers back beside their pins. The flow's constraints
-# leave the reset pins untimed, and in run r13 the rst_n buffer stood
-# 420 um from its pin and synchronizer.
-set pulled [pull_port_buffers 100]
-progress "$round: [llength $pulled] buffers moved beside their input pins"
-
 # Put the port registers of clk on leaves near their mean arrival, on the
 # extracted wires (eco/port_balance.tcl). Sign-off allows 0.5 ns; the window
 # of 0.2 ns about the mean of this wider set of port registers (every
 # register that a port reaches through logic) keeps a subset within 0.4 ns
-# of its own mean. On run r16's rev A this moved 263 registers and took the
-# worst from 0.98 to 0.35 ns off the mean by this count (0.79 ns in
-# sign-off before), with 152 clock nets to route again.
+# of its own mean. This step comes first of the round's edits, since it
+# lays the timer's parasitics anew. On run r16's rev A this moved 263
+# registers and took the worst from 0.98 to 0.35 ns off the mean by this
+# count (0.79 ns in sign-off before), with 152 clock nets to route again.
 source $::env(MISTLEY_FLOW)/clock_balance.tcl
 source [file join [file dirname $::env(ECO_EDITS)] port_balance.tcl]
 if {![info exists ::eco_reroute]} {
     set ::eco_reroute [dict create]
 }
 set port_moves [eco_balance_port_registers clk 0.2 200]
+
+# Move input port buffers back beside their pins, after the port
+# registers' step, which reads the extracted wires again. The flow's
+# constraints leave the reset pins untimed, and in run r13 the rst_n
+# buffer stood 420 um from its pin and synchronizer.
+set pulled [pull_port_buffers 100]
+progress "$round: [llength $pulled] buffers moved beside their input pins"
 
 # Look for other work at 13.2 ns
 lassign [slack_summary slow max] setup_wns
