@@ -321,3 +321,14 @@ markers.
      - 0
      - 0 antenna nets
      - 57 instances touched by the rounds' count, 0.11%
+   * - :doc:`r17_clock_trees`
+     - 4
+     - trees shaped from the floorplan (trials at the clock-tree stage);
+       first build stopped in the rev A ECO stage (EST-0104, fixed); second
+       build's detailed route stopped at iteration 18, not converging
+     - +0.778 (ss, 12.7 ns, placement); +0.088 after the clock trees
+     - 0.000
+     - +0.147 (ff, 12.7 ns, after the clock trees)
+     - 185 (second repair pass's route)
+     - 103 at iteration 17, in one register-file spot
+     -

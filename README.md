@@ -30,6 +30,12 @@ with the configuration of commit `a01f5e5`, which adds run r16's record
 (the run itself still had the setup and antenna rows in `signoff/pending`,
 which it showed closed; that commit removes them, and a run of those two
 checks alone then passed).
+The flow at the current commit is run r17's, not r16's: its clock trees
+are shaped from the floorplan and its rev A ECO stage moves port registers
+of `clk` onto leaves near their mean. r17 has not reached a routed
+database: its detailed route held 103 violations in one spot of the
+register file and was stopped ([r17](runs/r17_clock_trees.rst)), so no
+figure below comes from the current flow past the global route.
 Figures marked r13, r12, r11, r08 or r07 come from those runs. Paths
 through the SRAMs and the SRAM power rest on typical-only models, so those
 figures are estimates.
@@ -148,15 +154,29 @@ Open (the design is not signed off, and release 1.0 is not declared):
   1.813 ns at ss, is on one of them (`u_regfile/_03068_`, a `buf_8`
   with 12 loads). In r13, 101 of the 243 pins were on 16 long clock
   nets (three attempts at those missed).
-- Port skew: the late port registers (`u_regfile/rd_err`,
-  `u_fragmenter/in_data`, `in_keep`) hang on level-5 and level-6 branch
-  nets of `clk_regs` of 0.24 to 0.56 pF, whose buffers stand in the
-  packet-buffer columns while their loads lie up to 1.3 mm away in the
-  west strip (0.72 and 1.08 ns a level against about 0.31 ns), and the
-  early ones (`acm_ack`, `acm_ack_frame`) on leaf copies one level
-  shallower than a leaf (clock-tree database of r16, placement estimate
-  at ss). The tree's shape has to change: branch buffers for the west
-  strip in the strip, and leaf copies as deep as a leaf. Not yet made.
+- Port skew: on r16 the late port registers (`u_regfile/rd_err`,
+  `u_fragmenter/in_data`, `in_keep`) hung on level-5 and level-6 branch
+  nets of `clk_regs` whose buffers stood in the packet-buffer columns
+  while their loads lay up to 1.3 mm away in the west strip, and the
+  early ones on leaf copies one level shallower than a leaf. Run r17
+  shapes the tree at those causes (branch share 0.8, branch buffers moved
+  onto their loads, the AXI4-Lite reset synchronizer on leaves of its own,
+  port registers moved onto leaves near their mean, again in the rev A
+  ECO stage on the extracted wires); at the clock-tree stage, by the
+  placement estimate, the port registers of `clk` then lie between 5.411
+  and 6.023 ns (r16's tree 4.470 to 5.905 ns), and clock pins over
+  0.5 ns fell from 62 to 2. Not yet measured on a routed database or in
+  sign-off.
+- Run r17's route did not converge: repair packs the register file
+  (50 um bins up to 0.83 of cell area after placement repair and 0.91
+  after the global route's repair, against 0.46 after global placement),
+  the second repair pass's global route ended with 185 overflow on met3
+  and met4 there, and the detailed route held 103 violations in one
+  64 x 34 um box through four iterations, one region at a time; it was
+  stopped at its 18th iteration. Removing the synthesis buffers at the
+  floorplan moved the densest bin rather than clearing it and cost
+  5.5 ns of setup (dropped). The r16 shorts after its ECO stage lay in
+  the same spot. A spreading of what repair adds is the next change.
 - The clock trees spread more than the 0.25 ns aimed at: `clk` insertion
   spreads 1.93 ns at ss on r16 (4.07 to 6.00 ns), for the same reason.
 - Cell area 0.505 mm2 in r16 (r13 0.503, r12 0.475, r07 0.444): the fan-out buffers
@@ -165,16 +185,15 @@ Open (the design is not signed off, and release 1.0 is not declared):
   record ([r07 and r13](runs/r07_cell_area.rst)), none removed, since
   sign-off still finds transitions over the limit. r16's rev A: 51,939
   cells, 0.505 mm2 (+87.6%), by the same classes.
-- Rev B: the rounds have not run on r16's rev A. A trial of round 1 on
-  r13's rev A met setup at 12.7 ns (+0.136 ns) and hold, touched 13
-  instances and passed `[frozen]` and the own layout checks, but added a
-  `clkbuf_1` on an SRAM input net that drives 133.9 fF on its routed
-  wires; a second round, which repairs on the first round's extracted
-  wires, is now part of `make revb` (`eco/revb_round2.tcl`) and has not
-  run. In sign-off at 12.7 ns r16's rev A has no failing endpoint; the
-  core reset's distribution to `u_fragmenter/beat_bytes[3]` (+0.139 ns)
-  lies within 0.3 ns of failing (review case R4-6, open). The rev B
-  configuration's instance count (51,374) is r16's rev A.
+- Rev B: a trial of both rounds on r16's rev A (not signed off) touched
+  57 instances by the rounds' own count (0.11%) and went through rev B's
+  whole sign-off, where `frozen`, `goals` and the own layout checks
+  passed and port skew (0.817 ns), transitions (122 pins at ss) and
+  `record` failed ([trial](runs/r16_revb_rounds.rst)). In sign-off at
+  12.7 ns r16's rev A has no failing endpoint; the core reset's
+  distribution to `u_fragmenter/beat_bytes[3]` (+0.139 ns) lies within
+  0.3 ns of failing (review case R4-6, open). The rev B configuration's
+  instance count (51,374) is r16's rev A.
 - Hand-off views: rev A's were built on r16 and read back (`make
   build/handoff/reva/views.done`); rev B's wait for its database, and
   `doc/integration.rst` still gives r07's figures.
@@ -198,8 +217,9 @@ Known limits and weaknesses:
   the trunks' non-default rule taken off stopped the same way on a signal
   net. The diodes go in after detailed routing only (448 nets in r13's
   first pass).
-- The rev A ECO stage keeps the clock trees as built; the slow clock nets
-  stay for a change to the trees.
+- The rev A ECO stage keeps the clock buffers as built and moves only
+  port registers of `clk` from leaf to leaf; slow clock nets stay for a
+  change to the trees.
 - Under overload the class weights hold while a class region takes two
   standard packets, which is true at four classes. The TDM slot latency
   reaches its limit of 5 cycles after `rad_ready` stalls.
@@ -225,7 +245,7 @@ rebuilt from the committed files.
 |---|---|
 | `bash .ci/run` | the test command (`make ci`, about 25 minutes): model self-test, lock, design, bench, coverage and mutants, the flow through global placement with its checks, early sign-off, and the tests of the own check scripts on the clock-tree database (`make test-checks`) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each from the last stage whose inputs changed |
-| `make cts`, `make route`, `make final` | clock trees, routing with the antenna diodes, fill and GDS; then the rev A ECO stage at 13.2 ns on that database (`eco/reva.tcl`: port buffers moved beside their pins; transitions, loads, hold and antennas repaired on the extracted wires) and its clean-up round (`eco/reva_clean.tcl`: the nets at the stage's last detailed-route violations routed again), which give rev A's final database `build/mistley_frm/final.odb` (the flow's own stays as `flow_final.odb`), and the routed timing at 12.7 ns with the extracted wires (about 4 hours from an empty folder on this machine's 15 cores, run r16) |
+| `make cts`, `make route`, `make final` | clock trees, routing with the antenna diodes, fill and GDS; then the rev A ECO stage at 13.2 ns on that database (`eco/reva.tcl`: port buffers moved beside their pins; transitions, loads, hold and antennas repaired on the extracted wires) and its clean-up round (`eco/reva_clean.tcl`: the nets at the stage's last detailed-route violations routed again), which give rev A's final database `build/mistley_frm/final.odb` (the flow's own stays as `flow_final.odb`), and the routed timing at 12.7 ns with the extracted wires (about 4 hours from an empty folder on this machine's 15 cores, run r16; r17's detailed route had not converged after 2 hours 15 minutes) |
 | `make revb` | the rev B ECO rounds at 12.7 ns on rev A's final database, then the touched-instance and frozen-layout checks |
 | `make handoff` | the hand-off views of both revisions, each read back |
 | `make signoff` | everything to GDS, the whole sign-off and the own checks (hours) |
