@@ -378,7 +378,15 @@ or answered with the report that shows why not.
        loads and no register: 95 clock pins over 0.5 ns at ss on the flow's
        database, 101 on 16 nets after the rev A ECO stage, all long trunks;
        port skew 0.752 ns at ss, tt passes (run record "Clock fan-out,
-       repair on fresh routes and the reset path") (open)
+       repair on fresh routes and the reset path"); r16 0.790 ns. r17
+       shapes the tree at the branch nets and leaf copies that r16's
+       database showed (branch share 0.8, branch buffers onto their loads,
+       the AXI4-Lite reset synchronizer on leaves of its own, port
+       registers onto leaves near their mean): at the clock-tree stage the
+       port registers of ``clk`` lie within 5.411 to 6.023 ns and 2 clock
+       pins exceed 0.5 ns (r16's tree: 4.470 to 5.905 ns, 62 pins); r17's
+       route did not converge, so it is not measured routed (run record
+       "Clock trees from the floorplan") (open)
    * - R4-3
      - 2,485 pins over the 0.5 ns transition at ss, the worst on ``test_mode``
        at the clock gates (2.87 ns), which the flow held constant.
@@ -406,7 +414,12 @@ or answered with the report that shows why not.
        them in the ECO stage at their extracted length: 126 pins by the
        stage's own count, but its clean-up round, which routed 99
        register-file nets again around five shorts, left 209 in sign-off
-       (32 at tt, 4 at ff), the worst 1.813 ns on a rerouted net (open)
+       (32 at tt, 4 at ff), the worst 1.813 ns on a rerouted net. r17:
+       repair packs the register file to 0.91 of cell area in 50 um bins,
+       the second pass's global route overflows there (185) and the
+       detailed route stalls at 103 violations; the next change spreads
+       what repair adds (run record "Clock trees from the floorplan")
+       (open)
    * - R4-4
      - Two nets into SRAM ``addr0`` pins stayed over the met4 side-area ratio
        after five rounds of diodes, since the run-time LEF gives the pin a
