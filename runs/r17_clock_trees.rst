@@ -330,6 +330,12 @@ and the timing report at 12.7 ns, against this build's placement.
      - 13, 2, 0
      - +0.749 ns
      - 0
+   * - repair's result placed again (``flow/respread.tcl`` as
+       ``POST_RESIZE_TCL``, third form)
+     - 0.39 (x = 2,100, y = 1,100 um)
+     - 0, 0, 0
+     - -7.601 ns, TNS -472.3 ns
+     - 533 (282 from the core reset synchronizer into the register file)
 
 With the synthesis netlist's 2,222 buffers removed, placement repair
 inserted 7,301 buffers in 3,622 nets (this build: 6,391 in 5,229 nets on
@@ -344,6 +350,24 @@ legalizer's reach stays local. It applies only to the placement's own
 legalization, not to those of the clock-tree stage and the global route's
 repair passes, which added the rest of the packing (0.76 to 0.90 in the
 box). It was not taken to the route.
+
+``flow/respread.tcl`` (a trial script, not in the flow's settings) places
+the repaired netlist again with the global placer before legalization,
+with the registers, clock gates, tie cells, SRAM pin buffers and port
+buffers (5,618 cells) held. Its first two forms, the placer's incremental
+mode and a start from the current places, did nothing::
+
+    [INFO GPL-0156] Identified all instances as placed. Skipping incremental mode
+
+In its third form every other buffer and inverter (12,614) is taken off
+its place first, and the placer ran 376 iterations to an overflow of
+0.099. Every 50 um bin then holds 0.39 of cell area or less, but the
+placer, led by wire length, draws each repeater chain together again, so
+the repaired nets' transitions and delays come back (533 failing
+endpoints at 12.7 ns by the placement estimate). A spread of this kind
+needs the transition repair again after it, and the timing repair of the
+clock-tree stage to rebuild the reset's and the AXI4-Lite slave's fan-out
+at their new places; that was not tried.
 
 After the clock trees (timing report at 12.7 ns, placement estimate at
 ss) this build's setup WNS was +0.088 ns, on the core reset's
@@ -360,11 +384,10 @@ What it decided
   area, where the last global route overflows and the detailed router
   stalls. r16's clean route and its ECO stage's five shorts lay in the
   same spot, so r16 was near the same edge.
-- Neither placement trial clears it. The next run spreads what repair
-  adds where it adds it: a fresh global placement of the repaired netlist
-  (incremental, with the registers at the pins, the SRAM pin buffers and
-  the port buffers held) before legalization, or a density limit in the
-  register file's region, judged at placement by the densest bins and at
-  the global route by its overflow, and taken to the detailed route only
-  with none.
+- Removing the synthesis buffers and padding do not clear it; placing
+  the repaired netlist again clears the bins but undoes the repair. The
+  next run places the repaired netlist again (``flow/respread.tcl``'s
+  third form) and repairs transitions once more after it, judged at
+  placement by the densest bins and the timing report, at the global
+  route by its overflow, and taken to the detailed route only with none.
 
