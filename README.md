@@ -175,10 +175,15 @@ Open (the design is not signed off, and release 1.0 is not declared):
   64 x 34 um box through four iterations, one region at a time; it was
   stopped at its 18th iteration. Removing the synthesis buffers at the
   floorplan moved the densest bin rather than clearing it and cost
-  5.5 ns of setup (dropped). The r16 shorts after its ECO stage lay in
-  the same spot. A spreading of what repair adds is the next change.
+  5.5 ns of setup (dropped); placing the repaired netlist again
+  (`flow/respread.tcl`, a trial script not in the flow's settings) kept
+  every bin at 0.39 or less but undid the repair (-7.6 ns by the
+  placement estimate), so the next run repairs again after it. The r16
+  shorts after its ECO stage lay in the same spot.
 - The clock trees spread more than the 0.25 ns aimed at: `clk` insertion
-  spreads 1.93 ns at ss on r16 (4.07 to 6.00 ns), for the same reason.
+  spreads 1.93 ns at ss on r16 (4.07 to 6.00 ns), for the same reason as
+  the port skew; at r17's clock-tree stage all registers lie within 4.677
+  to 6.363 ns by the placement estimate.
 - Cell area 0.505 mm2 in r16 (r13 0.503, r12 0.475, r07 0.444): the fan-out buffers
   and the repair at a 30% margin on fresh routes, which took the flow's
   transitions from 911 to 299 pins; accounted by class in the cell-area
