@@ -28,7 +28,7 @@ VIEW_INPUTS := flow/sram_views.py
 SYNTH_INPUTS := flow/config.mk flow/synth.mk flow/func.sdc $(wildcard design.json)
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk flow/floorplan.tcl flow/floorplan.py flow/tapcell.tcl flow/pdn.tcl \
                     flow/scan_replace.tcl
-GLOBAL_PLACE_INPUTS := flow/config.mk flow/place.mk flow/post_global_place.tcl flow/pin_registers.tcl flow/sram_pin_buffers.tcl \
+GLOBAL_PLACE_INPUTS := flow/config.mk flow/place.mk flow/pre_global_place.tcl flow/post_global_place.tcl flow/pin_registers.tcl flow/sram_pin_buffers.tcl \
                        flow/scan_stitch.tcl
 PLACE_INPUTS := flow/config.mk flow/place.mk flow/connect_supplies.tcl flow/conb_padding.tcl
 

@@ -8,6 +8,13 @@
 # iterations, on run r17's clock tree, rose from 878 at 0.45 to 1,417 at
 # 0.40 and 2,246 at 0.35 (run r17's trials)
 export PLACE_DENSITY = 0.45
+# Hold the global placer to MISTLEY_RF_MAX_DENSITY percent of the sites in
+# the register file's area (x0 y0 x1 y1 in um; where run r17's global
+# placement put its cells), and take the blockage away after it
+# (pre_global_place.tcl)
+export PRE_GLOBAL_PLACE_TCL = $(MISTLEY_FLOW)/pre_global_place.tcl
+export MISTLEY_RF_BOX_UM ?= 1800 1275 2500 1525
+export MISTLEY_RF_MAX_DENSITY ?= 50
 export POST_GLOBAL_PLACE_TCL = $(MISTLEY_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL = $(MISTLEY_FLOW)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(MISTLEY_FLOW)/connect_supplies.tcl

@@ -1,5 +1,13 @@
 # After global placement
 
+# Take away the register file's partial blockage (pre_global_place.tcl)
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        puts "post_global_place: partial blockage at [$blockage getMaxDensity]% removed"
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Move the registers at ports and SRAM outputs beside their pins
 source $::env(MISTLEY_FLOW)/pin_registers.tcl
 
