@@ -90,6 +90,16 @@ proc eco_balance_port_registers {clock window reach} {
             incr moved
             progress [format "%s: %s from %.3f ns onto %s" $::round [$inst getName] $arrival [$best getName]]
         }
+        # A clock buffer whose every register moved away drives a net
+        # without loads, which the global router gives no guide and the
+        # detailed router then stops on (DRT-0222 on
+        # u_regfile/clock_leaf_copy7412 in run r18's first make final).
+        # Such buffers go, with their output nets, up the tree while a
+        # buffer is left without loads; the net that fed each is routed
+        # again.
+        if {$moved} {
+            eco_remove_unloaded_clock_buffers
+        }
         # The timer's parasitics afresh after connections changed behind
         # it, as at the round's start: with only the changed nets estimated
         # again, the repair that follows stops on them (EST-0104,
@@ -115,4 +125,55 @@ proc eco_balance_port_registers {clock window reach} {
     }
     progress "$::round: $clock: $total_moved port registers moved to other leaves"
     return $total_moved
+}
+
+# Number of loads (input pins) on a net
+proc eco_net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# Remove the clock buffers and inverters that drive a net of eco_reroute
+# without loads, and their nets, up the tree while the net that fed a
+# removed buffer is left without loads; the nets that fed them go into
+# eco_reroute in place of the removed ones
+proc eco_remove_unloaded_clock_buffers {} {
+    set removed 0
+    set queue [dict keys $::eco_reroute]
+    while {[llength $queue]} {
+        set queue [lassign $queue name]
+        if {![dict exists $::eco_reroute $name]} continue
+        set net [dict get $::eco_reroute $name]
+        if {[eco_net_loads $net] > 0 || [llength [$net getBTerms]]} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {__(clk)?(buf|inv)_} [[$driver getMaster] getName]]} {
+            error "eco: clock net $name has no load left and no buffer to remove"
+        }
+        set feed ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set feed [$iterm getNet]
+            }
+        }
+        progress "$::round: [$driver getName] removed with $name, whose registers all moved"
+        dict unset ::eco_reroute $name
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        if {$feed ne ""} {
+            dict set ::eco_reroute [$feed getName] $feed
+            lappend queue [$feed getName]
+        }
+    }
+    return $removed
 }
