@@ -167,6 +167,9 @@ proc eco_remove_unloaded_clock_buffers {} {
         }
         progress "$::round: [$driver getName] removed with $name, whose registers all moved"
         dict unset ::eco_reroute $name
+        # The stage holds the clock buffers dont_touch
+        $driver setDoNotTouch 0
+        $net setDoNotTouch 0
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
         incr removed
