@@ -44,7 +44,14 @@ define key
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "make: inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
-.PHONY: test-checks
+.PHONY: test-checks check-read-hold
+
+# Proof that the AXI4-Lite slave holds rd_addr through the axil_clk edge
+# before each edge that takes the read answer, on which the read answer's
+# multicycle path in flow/func.sdc rests; it is also seen to fail on a slave
+# that loads rd_addr as the read starts (tests/test_read_hold.sh)
+check-read-hold:
+	bash $(REPO)/tests/test_read_hold.sh $(BUILD)/checks/read_hold
 .PHONY: all views synth floorplan global-place place timing-report ci ci-place check-floorplan early image model check-xprop check-latency check-clocks check-scan signoff FORCE
 all: place
 
@@ -130,6 +137,7 @@ ci:
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory test-checks
+	$(MAKE) --no-print-directory check-read-hold
 
 # Tests of the project's own check scripts, each seen to fail on bad input;
 # the frozen-layout test moves a macro, a clock buffer and a pin in copies of
@@ -175,7 +183,7 @@ check-clocks: $(BUILD)/platform/views.done
 
 # Own checks that stand beside the sign-off command
 OWN_CHECKS := check-xprop check-latency check-floorplan check-scan check-clocks routed-timing \
-              check-eco-touched check-frozen-layout
+              check-eco-touched check-frozen-layout check-read-hold
 
 # Rebuild rev A to GDS, apply the rev B rounds, build the hand-off views, run
 # the whole sign-off of both revisions and every own check. A failing own

@@ -437,6 +437,18 @@ row takes a hard blockage instead, because repair put over 100 buffers of
 the nets that cross the array into the gap beside row 2, and global routing
 could not clear the wires that came down into it (run r06).
 
+Placement repair and the global route's repair passes add buffers and size
+cells up where the register file's fan-out trees stand, and legalization
+puts each beside where it was: in run r17 the register file's 50 um bins went
+from 0.37 of cell area after global placement to 0.83 after placement repair
+and 0.91 after the global route's repair, and the detailed route stalled in
+one such bin. From run r18 a partial placement blockage over the area where
+r17's global placement put the register file (x = 1,800 to 2,500 um,
+y = 1,275 to 1,525 um) holds the global placer to half the sites there, and
+is taken away after global placement (``flow/pre_global_place.tcl``). The
+placer then puts the register file east of that area, nearer the core's east
+edge, and r18's global route had no overflow in any of its routes.
+
 The scheduler, the queue pointers, the frame builder, the capacity-change
 control and egress sit in the east region, near the radio and capacity-change
 pins. The two TDM macros, 960 um wide together, sit side by side at the north

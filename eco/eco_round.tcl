@@ -452,6 +452,32 @@ set edit_masters [dict create]
 count_edits
 source $::env(ECO_EDITS)
 
+# Compare with the start database (defined ahead of the branch below: a
+# round with nothing to do lists its touched instances too, and stopped
+# on the missing procedure in run r18's clean-up round)
+proc touched_cells {start_cells} {
+    set current [instance_list]
+    set touched [dict create]
+    dict for {name fields} $current {
+        if {![dict exists $start_cells $name]} {
+            dict set touched $name [list added {*}$fields]
+            continue
+        }
+        lassign [dict get $start_cells $name] master x y orient
+        if {$master ne [lindex $fields 0]} {
+            dict set touched $name [list resized {*}$fields]
+        } elseif {$x != [lindex $fields 1] || $y != [lindex $fields 2] || $orient ne [lindex $fields 3]} {
+            dict set touched $name [list moved {*}$fields]
+        }
+    }
+    dict for {name fields} $start_cells {
+        if {![dict exists $current $name]} {
+            dict set touched $name [list removed {*}$fields]
+        }
+    }
+    return $touched
+}
+
 # A round with nothing to do keeps the start database as it stands:
 # nothing is legalized, routed or filled again
 if {$nothing_to_do} {
@@ -524,29 +550,6 @@ dict for {name place} $free_places {
 progress [format "%s: legalized %d new, resized and moved cells within %s um, %d of them moved, at most %.1f um" \
     $round [dict size $free_places] $limit $moved $farthest]
 
-# Compare with the start database
-proc touched_cells {start_cells} {
-    set current [instance_list]
-    set touched [dict create]
-    dict for {name fields} $current {
-        if {![dict exists $start_cells $name]} {
-            dict set touched $name [list added {*}$fields]
-            continue
-        }
-        lassign [dict get $start_cells $name] master x y orient
-        if {$master ne [lindex $fields 0]} {
-            dict set touched $name [list resized {*}$fields]
-        } elseif {$x != [lindex $fields 1] || $y != [lindex $fields 2] || $orient ne [lindex $fields 3]} {
-            dict set touched $name [list moved {*}$fields]
-        }
-    }
-    dict for {name fields} $start_cells {
-        if {![dict exists $current $name]} {
-            dict set touched $name [list removed {*}$fields]
-        }
-    }
-    return $touched
-}
 
 # Open the wires of every net whose pins changed or moved, and of the nets
 # that the round's edits name in eco_reroute (routed again as they stand)

@@ -7,6 +7,7 @@
 # the clock-tree stage by the flow's estimate, 0.79 ns in sign-off). Here
 # each port register further than window ns from the mean at the slow
 # corner, on the extracted wires, moves to a register leaf of its clock
+# domain (the same clock gate, or none: mistley_clock_domain)
 # within reach um whose registers arrive nearer the mean, at most four to a
 # leaf in a pass, for up to three passes. The two clock nets of each move
 # are estimated from their placement until the round extracts them again,
@@ -49,7 +50,7 @@ proc eco_balance_port_registers {clock window reach} {
                 lappend points $x $y
             }
             if {$sample ne ""} {
-                lappend leaves [list $net [mistley_clock_arrival $sample] $points]
+                lappend leaves [list $net [mistley_clock_arrival $sample] $points [mistley_clock_domain $net]]
             }
         }
         set moved 0
@@ -59,11 +60,12 @@ proc eco_balance_port_registers {clock window reach} {
             if {abs($arrival - $mean) <= $window} continue
             set clock_pin [$inst findITerm CLK]
             lassign [$clock_pin getAvgXY] found x y
+            set domain [mistley_clock_domain [$clock_pin getNet]]
             set best ""
             set best_offset [expr {abs($arrival - $mean) - 0.05}]
             foreach leaf $leaves {
-                lassign $leaf net leaf_arrival points
-                if {$net eq [$clock_pin getNet]} continue
+                lassign $leaf net leaf_arrival points leaf_domain
+                if {$net eq [$clock_pin getNet] || $leaf_domain ne $domain} continue
                 if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 4} continue
                 set offset [expr {abs($leaf_arrival - $mean)}]
                 if {$offset >= $best_offset} continue

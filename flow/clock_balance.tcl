@@ -146,6 +146,52 @@ proc mistley_clock_root {net} {
     return $root
 }
 
+# The clock domain of a clock net as a register sees it: the clock gate
+# that it comes from (or the port, where no gate lies between), with the
+# number of inversions after it. A register may move only onto a leaf of
+# the same domain: the gates of the register file's profile tables and of
+# the counters' snapshots enable their registers, and a register moved
+# onto another gate's leaf, or onto a free-running one, would load at the
+# wrong edges (run r18's first rev A: gate-level simulation of the final
+# netlist failed in every run after the ECO stage's moves).
+proc mistley_clock_domain {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return "[$bterm getName]:[expr {$inversions % 2}]"
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return "undriven [$net getName]"
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {dlclkp} $master]} {
+            return "[$driver getName]:[expr {$inversions % 2}]"
+        }
+        if {[regexp {__(clk)?inv_} $master]} {
+            incr inversions
+        } elseif {![regexp {__(clk)?buf_|__clkdlybuf} $master]} {
+            return "[$driver getName]:[expr {$inversions % 2}]"
+        }
+        set next ""
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] eq "A"} {
+                set next [$input getNet]
+            }
+        }
+        if {$next eq ""} {
+            return "[$driver getName]:[expr {$inversions % 2}]"
+        }
+        set net $next
+    }
+    error "clock_balance: clock net [$net getName] more than 64 cells from its root"
+}
+
 # Registers of a clock on port paths: reached from an input port forward,
 # or from an output port backward, through logic, with the scan and test
 # ports and the clocks left out (functional mode holds them)
@@ -240,7 +286,7 @@ proc mistley_balance_port_registers {clock window reach corner} {
                 lappend points $x $y
             }
             if {$sample ne ""} {
-                lappend leaves [list $net [mistley_clock_arrival $sample] $points]
+                lappend leaves [list $net [mistley_clock_arrival $sample] $points [mistley_clock_domain $net]]
             }
         }
         set moved 0
@@ -250,11 +296,12 @@ proc mistley_balance_port_registers {clock window reach corner} {
             if {abs($arrival - $mean) <= $window} continue
             set clock_pin [$inst findITerm CLK]
             lassign [$clock_pin getAvgXY] found x y
+            set domain [mistley_clock_domain [$clock_pin getNet]]
             set best ""
             set best_offset [expr {abs($arrival - $mean) - 0.05}]
             foreach leaf $leaves {
-                lassign $leaf net leaf_arrival points
-                if {$net eq [$clock_pin getNet]} continue
+                lassign $leaf net leaf_arrival points leaf_domain
+                if {$net eq [$clock_pin getNet] || $leaf_domain ne $domain} continue
                 if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 4} continue
                 set offset [expr {abs($leaf_arrival - $mean)}]
                 if {$offset >= $best_offset} continue
