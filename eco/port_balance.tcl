@@ -9,7 +9,7 @@
 # corner, on the extracted wires, moves to a register leaf of its clock
 # domain (the same clock gate, or none: mistley_clock_domain)
 # within reach um whose registers arrive nearer the mean, at most four to a
-# leaf in a pass, for up to three passes. The two clock nets of each move
+# leaf over all passes, for up to three passes. The two clock nets of each move
 # are estimated from their placement until the round extracts them again,
 # and are routed again by the round (eco_reroute). Every other net keeps
 # the start's extracted wires (::spef_files); the round's other edits come
@@ -18,6 +18,11 @@
 proc eco_balance_port_registers {clock window reach} {
     set block [ord::get_db_block]
     set total_moved 0
+    # At most four registers moved onto a leaf over all passes: in run
+    # r18 four a pass over three passes overloaded leaves (31 register
+    # clock pins over 150 ps at tt in sign-off, 218 ps on
+    # u_tdm_store/input_data[31])
+    set taken [dict create]
     for {set pass 1} {$pass <= 3} {incr pass} {
         set registers [mistley_port_registers $clock]
         if {![llength $registers]} {
@@ -54,7 +59,6 @@ proc eco_balance_port_registers {clock window reach} {
             }
         }
         set moved 0
-        set taken [dict create]
         foreach inst $registers {
             set arrival [dict get $arrivals [$inst getName]]
             if {abs($arrival - $mean) <= $window} continue

@@ -241,8 +241,9 @@ proc mistley_clock_arrival {inst} {
 
 # Put each port register of a clock whose clock arrives more than window ns
 # from the port registers' mean onto a register leaf of the same clock
-# within reach um whose registers arrive nearer the mean, at most four
-# registers to a leaf in a pass, for up to five passes with the timer
+# domain (mistley_clock_domain) within reach um whose registers arrive
+# nearer the mean, at most four registers to a leaf over all passes, for
+# up to five passes with the timer
 # read again between them. Sign-off holds the port registers of a block
 # with macros within 0.5 ns of their mean; in run r16 rd_err arrived
 # 0.79 ns after it, on a leaf under the slow west-strip branches. On r16's
@@ -251,6 +252,11 @@ proc mistley_clock_arrival {inst} {
 # parasitics.
 proc mistley_balance_port_registers {clock window reach corner} {
     set total_moved 0
+    # At most four registers moved onto a leaf over all passes: in run
+    # r18 four a pass over three passes overloaded leaves (31 register
+    # clock pins over 150 ps at tt in sign-off, 218 ps on
+    # u_tdm_store/input_data[31])
+    set taken [dict create]
     for {set pass 1} {$pass <= 5} {incr pass} {
         estimate_parasitics -placement
         set registers [mistley_port_registers $clock]
@@ -290,7 +296,6 @@ proc mistley_balance_port_registers {clock window reach corner} {
             }
         }
         set moved 0
-        set taken [dict create]
         foreach inst $registers {
             set arrival [dict get $arrivals [$inst getName]]
             if {abs($arrival - $mean) <= $window} continue
