@@ -48,6 +48,24 @@ if {[info exists ::env(MISTLEY_FLOW)]} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
+# The core's read answer, three clk periods from the read address. The
+# AXI4-Lite slave holds rd_addr from the axil_clk edge that loads it until
+# the read ends, and takes the answer registers (rd_data and rd_err of the
+# register file, rd_data of the counters, which load from rd_addr on every
+# clk edge) at an axil_clk edge two or more after the one that loaded
+# rd_addr: four clk edges or more, with axil_clk at half the core clock and
+# rising edges aligned, so the register that the slave takes loaded three
+# clk periods or more after rd_addr changed. tests/read_hold.sby proves for
+# every input sequence of the slave that rd_addr does not change at the
+# axil_clk edge before one that takes the answer (make check-read-hold). In
+# run r18 this path crossed the die twice and missed 13.2 ns by 0.144 ns in
+# sign-off.
+set read_address [get_cells u_axil_slave/rd_addr*]
+set read_answer [get_cells {u_regfile/rd_data* u_regfile/rd_err* u_counters/rd_data*}]
+set_multicycle_path -setup -end 3 -from $read_address -to $read_answer
+# Its hold check stays at the edge that launches rd_addr
+set_multicycle_path -hold -end 2 -from $read_address -to $read_answer
+
 # Port drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
