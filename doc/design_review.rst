@@ -386,7 +386,13 @@ or answered with the report that shows why not.
        port registers of ``clk`` lie within 5.411 to 6.023 ns and 2 clock
        pins exceed 0.5 ns (r16's tree: 4.470 to 5.905 ns, 62 pins); r17's
        route did not converge, so it is not measured routed (run record
-       "Clock trees from the floorplan") (open)
+       "Clock trees from the floorplan"). r18 routed it: sign-off's port
+       skew 0.472 ns at ss, but on a final netlist whose port-register
+       moves had put gated registers on other gates' leaves (gate-level
+       simulation and equivalence fail), and with 31 register clock pins
+       over 150 ps at tt where leaves took up to twelve moved registers;
+       moves now keep each register's clock domain, four at most to a leaf
+       (run record "Room for repair in the register file") (open)
    * - R4-3
      - 2,485 pins over the 0.5 ns transition at ss, the worst on ``test_mode``
        at the clock gates (2.87 ns), which the flow held constant.
@@ -418,8 +424,13 @@ or answered with the report that shows why not.
        repair packs the register file to 0.91 of cell area in 50 um bins,
        the second pass's global route overflows there (185) and the
        detailed route stalls at 103 violations; the next change spreads
-       what repair adds (run record "Clock trees from the floorplan")
-       (open)
+       what repair adds (run record "Clock trees from the floorplan").
+       r18 holds global placement to half the sites of r17's register-file
+       area: no overflow in any global route, 27 pins over the limit in the
+       passes' estimate (r17 287), the detailed route clean after 11
+       iterations, and 7 pins over 0.5 ns at ss in sign-off (worst
+       0.569 ns), on a final netlist that is wrong for another cause (run
+       record "Room for repair in the register file") (open)
    * - R4-4
      - Two nets into SRAM ``addr0`` pins stayed over the met4 side-area ratio
        after five rounds of diodes, since the run-time LEF gives the pin a
@@ -484,7 +495,15 @@ or answered with the report that shows why not.
        r16: sign-off passes setup at 13.2 ns, and at 12.7 ns gives
        +0.139 ns at ss, the core reset's distribution to
        ``u_fragmenter/beat_bytes[3]`` through 35 repeaters, still within
-       0.3 ns: open
+       0.3 ns. r18, with the register file placed at the east edge: the
+       register read (``u_axil_slave/rd_addr`` to ``u_regfile/rd_err``)
+       failed 13.2 ns by 0.144 ns in sign-off. The RTL already gives it
+       three clk periods (the slave takes the answer two ``axil_clk``
+       edges after it loads ``rd_addr``), so no RTL change: the
+       constraints now carry that multicycle path, with a proof that the
+       slave holds ``rd_addr`` through the edge before each edge that takes
+       the answer (``make check-read-hold``, seen to fail on a slave that
+       loads ``rd_addr`` as the read starts); run r19 builds with it: open
    * - R4-7
      - Cell area grew from 0.269 mm2 at synthesis to 0.444 mm2 routed (+65%).
      - medium

@@ -41,7 +41,18 @@ Clocks
 ``axil_clk`` is ``clk`` divided by two in the chip clock unit, from the same
 source, and it rises with every other ``clk`` edge. Both clocks are created on
 their ports as related clocks. Every path between them is timed as an
-ordinary synchronous path, with no false path or multicycle exception. Rev B
+ordinary synchronous path, with one multicycle exception: the read answer,
+from ``u_axil_slave/rd_addr`` to the answer registers (``rd_data`` and
+``rd_err`` of the register file, ``rd_data`` of the counters), has three
+``clk`` periods for setup and its hold check at the launching edge. The
+slave loads ``rd_addr`` at one ``axil_clk`` edge and takes the answer two
+``axil_clk`` edges or more after it, so the answer register that it takes
+loaded at least three ``clk`` periods after ``rd_addr`` changed;
+``tests/read_hold.sby`` proves for every input sequence that ``rd_addr``
+keeps its value through the ``axil_clk`` edge before each edge that takes
+the answer (``make check-read-hold``, which also fails a copy of the slave
+that loads ``rd_addr`` as the read starts). Without it the path crossed the
+die twice in one ``clk`` period and missed 13.2 ns by 0.144 ns (run r18). Rev B
 keeps the setup uncertainties of rev A, which are 15 ps and 30 ps above 3% of
 the faster periods.
 

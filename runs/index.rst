@@ -332,3 +332,27 @@ markers.
      - 185 (second repair pass's route)
      - 103 at iteration 17, in one register-file spot
      -
+   * - :doc:`r18_register_file_room`, three placements against r17's packing
+     - 4
+     - partial blockage (kept), padding in every legalization (global-route
+       stage stopped, GRT-0116), padding of crowded bins (first global
+       route not ended, stopped)
+     - +0.348 (ss, 12.7 ns, placement, the blockage); +0.009 after the
+       clock trees
+     - 0.000
+     - +0.544 (ss) and +0.150 (ff, 12.7 ns, after the clock trees)
+     - 0 in every route of the blockage's run; 179 with padding
+     - 0 after 11 iterations (36 minutes); 0 after each diode round
+     -
+   * - :doc:`r18_register_file_room`, rev A ECO stage and sign-off
+     - 4
+     - rev A at 13.2 ns (three make final tries, two stage faults and one
+       round fault fixed); sign-off SIGNOFF FAIL: final netlist wrong
+       (port-register moves across clock gates)
+     - sign-off -0.144 at 13.2 ns (the register read)
+     - -0.144
+     - +0.076 (ff, sign-off)
+     - 0
+     - 0 (router); sign-off: 1 short, 1 open, 6 DRC markers at two
+       repaired cells; 0 antenna nets
+     - 0.500 (cells)

@@ -30,11 +30,15 @@ with the configuration of commit `a01f5e5`, which adds run r16's record
 (the run itself still had the setup and antenna rows in `signoff/pending`,
 which it showed closed; that commit removes them, and a run of those two
 checks alone then passed).
-The flow at the current commit is run r17's, not r16's: its clock trees
-are shaped from the floorplan and its rev A ECO stage moves port registers
-of `clk` onto leaves near their mean. r17 has not reached a routed
-database: its detailed route held 103 violations in one spot of the
-register file and was stopped ([r17](runs/r17_clock_trees.rst)), so no
+The flow at the current commit is not r16's: its clock trees are shaped
+from the floorplan (run r17), global placement keeps half the sites of
+the register file's old area free (run r18), register moves between clock
+leaves keep each register's clock domain, and the read answer has its
+multicycle path (after run r18). Run r18 routed clean and went through
+sign-off, which failed: its final netlist was wrong, since the
+port-register moves had put gated registers on other gates' leaves
+([r18](runs/r18_register_file_room.rst)). Run r19, with the fixes, was
+building when this README was written and gives no figure below; no
 figure below comes from the current flow past the global route.
 Figures marked r13, r12, r11, r08 or r07 come from those runs. Paths
 through the SRAMs and the SRAM power rest on typical-only models, so those
@@ -137,6 +141,12 @@ Closed:
   more than 12 loads and no register (run r13: 155 buffers under 38 nets);
   clock pins over 0.5 ns at ss fell from 415 (r12) to 95 on the flow's own
   database.
+- The register file's crowding (run r17's stalled route): a partial
+  placement blockage over its old area at global placement
+  (`flow/pre_global_place.tcl`); in run r18 no global route overflowed
+  (r17: 185), the passes' estimate ended at 27 pins over the transition
+  limit (r17: 287) and the detailed route was clean after 11 iterations
+  in 36 minutes ([r18](runs/r18_register_file_room.rst)).
 - Own checks for the ECO rounds (instances touched against the 3% cap; frozen
   macros, pins, clock-tree cells and supply wires), each seen to fail on bad
   input in CI (`make test-checks`).
@@ -167,7 +177,24 @@ Open (the design is not signed off, and release 1.0 is not declared):
   and 6.023 ns (r16's tree 4.470 to 5.905 ns), and clock pins over
   0.5 ns fell from 62 to 2. Not yet measured on a routed database or in
   sign-off.
-- Run r17's route did not converge: repair packs the register file
+- Run r18's rev A (flow of commit `704ea64`, ECO stage fixed on the
+  way): sign-off SIGNOFF FAIL. Its final netlist fails gate-level
+  simulation in every run and equivalence on 24 registers: the
+  port-register moves (at the clock-tree stage and in the ECO stage) put
+  registers of the register file's gated profile tables on other gates'
+  leaves. Fixed at the cause (moves keep the clock domain), not yet run.
+  Also: the register read missed 13.2 ns by 0.144 ns (now a proved
+  multicycle path), 31 clock pins over 150 ps at tt where leaves took
+  up to twelve moved registers (now four at most), and at two cells that
+  the ECO stage's setup repair touched on that path, the supply cut off,
+  one short, one open and six DRC markers, cause not traced. Port skew
+  (0.472 ns) and transitions (7 pins) came out under or near their limits
+  there, but on a wrong netlist, so both stay open.
+- Run r19 (all of the above) had reached the global route's repair passes
+  when this README was written (flow's figures so far: placement
+  +0.348 ns, after the clock trees +0.032 ns at 12.7 ns, no overflow in the
+  first route, 37 transitions before the first pass).
+- Run r17's route did not converge (cured in run r18, see Closed): repair packs the register file
   (50 um bins up to 0.83 of cell area after placement repair and 0.91
   after the global route's repair, against 0.46 after global placement),
   the second repair pass's global route ended with 185 overflow on met3
@@ -228,8 +255,16 @@ Known limits and weaknesses:
 - Under overload the class weights hold while a class region takes two
   standard packets, which is true at four classes. The TDM slot latency
   reaches its limit of 5 cycles after `rad_ready` stalls.
-- A register read crosses the die twice in one core cycle (review R3-1); on
-  r07 at 12.7 ns it had +1.156 ns, over the 0.3 ns that review R4-6 asked.
+- A register read crosses the die twice (review R3-1); on r07 at 12.7 ns
+  it had +1.156 ns, and on r18, with the register file at the east edge,
+  it missed 13.2 ns by 0.144 ns. The slave takes the answer two
+  `axil_clk` edges after it loads the address, so the constraints give
+  the path three clk periods (a multicycle path that `make
+  check-read-hold` proves on the slave's RTL); the RTL is unchanged.
+- Two cells that r18's rev A ECO stage touched in its setup repair were
+  left cut off from the supply, with a short, an open and DRC markers at
+  them; the stage's own checks (its detailed route clean, no antenna net)
+  did not see it, and the cause is not known.
 - The registers behind the `s_axis_*` and `rad_*` ports sit behind logic
   (review R3-4); on r07 at 12.7 ns their paths had +0.589 ns and more, on
   r12's rev A database `s_axis_tvalid` to `u_fragmenter/ready` -0.117 ns.
@@ -242,13 +277,13 @@ Known limits and weaknesses:
 
 The tools are those of the machine image: `signoff` (the project's sign-off
 command, which the project needs and does not ship), OpenROAD-flow-scripts with
-OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Magic, Netgen,
+OpenROAD and Yosys, SymbiYosys (`sby`) with Yices, Verilator, Icarus Verilog, KLayout, Magic, Netgen,
 Python 3, and `rumur` for `make model`. `build/` holds every result and is
 rebuilt from the committed files.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (`make ci`, about 25 minutes): model self-test, lock, design, bench, coverage and mutants, the flow through global placement with its checks, early sign-off, and the tests of the own check scripts on the clock-tree database (`make test-checks`) |
+| `bash .ci/run` | the test command (`make ci`, about 25 minutes): model self-test, lock, design, bench, coverage and mutants, the flow through global placement with its checks, early sign-off, and the tests of the own check scripts on the clock-tree database (`make test-checks`), and the proof of the read answer's multicycle path (`make check-read-hold`) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each from the last stage whose inputs changed |
 | `make cts`, `make route`, `make final` | clock trees, routing with the antenna diodes, fill and GDS; then the rev A ECO stage at 13.2 ns on that database (`eco/reva.tcl`: port buffers moved beside their pins; transitions, loads, hold and antennas repaired on the extracted wires) and its clean-up round (`eco/reva_clean.tcl`: the nets at the stage's last detailed-route violations routed again), which give rev A's final database `build/mistley_frm/final.odb` (the flow's own stays as `flow_final.odb`), and the routed timing at 12.7 ns with the extracted wires (about 4 hours from an empty folder on this machine's 15 cores, run r16; r17's detailed route had not converged after 2 hours 15 minutes) |
 | `make revb` | the rev B ECO rounds at 12.7 ns on rev A's final database, then the touched-instance and frozen-layout checks |
@@ -258,6 +293,7 @@ rebuilt from the committed files.
 | `make test-checks` | the tests of the own check scripts, each on bad input |
 | `make check-scan`, `make check-clocks`, `make check-floorplan` | scan flush, clock trees, floorplan and registers at their pins |
 | `make check-xprop`, `make check-latency` | four-state run and latency checks |
+| `make check-read-hold` | proof (sby) of the read answer's multicycle path on the AXI4-Lite slave, and its test on a bad slave |
 | `make model` | the Murphi models (installs `rumur` if missing) |
 | `python3 -m unittest discover -s model` | reference model self-test |
 
