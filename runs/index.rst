@@ -356,3 +356,13 @@ markers.
      - 0 (router); sign-off: 1 short, 1 open, 6 DRC markers at two
        repaired cells; 0 antenna nets
      - 0.500 (cells)
+   * - :doc:`r19_clock_domains` (running)
+     - 4
+     - r18's placement with moves kept in their clock domain and the read
+       answer's multicycle path; reached the detailed route
+     - +0.348 (ss, 12.7 ns, placement); +0.032 after the clock trees
+     - 0.000
+     - +0.150 (ff, 12.7 ns, after the clock trees)
+     - 0 in every route
+     -
+     -

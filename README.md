@@ -190,10 +190,12 @@ Open (the design is not signed off, and release 1.0 is not declared):
   one short, one open and six DRC markers, cause not traced. Port skew
   (0.472 ns) and transitions (7 pins) came out under or near their limits
   there, but on a wrong netlist, so both stay open.
-- Run r19 (all of the above) had reached the global route's repair passes
-  when this README was written (flow's figures so far: placement
-  +0.348 ns, after the clock trees +0.032 ns at 12.7 ns, no overflow in the
-  first route, 37 transitions before the first pass).
+- Run r19 (all of the above) had finished its global route and started
+  its detailed route when this README was written: placement +0.348 ns,
+  after the clock trees +0.032 ns at 12.7 ns, no overflow in any global
+  route, 22 pins over the transition limit after the repair passes
+  ([r19](runs/r19_clock_domains.rst)). Its detailed route, rev A ECO
+  stage and sign-off are still to come.
 - Run r17's route did not converge (cured in run r18, see Closed): repair packs the register file
   (50 um bins up to 0.83 of cell area after placement repair and 0.91
   after the global route's repair, against 0.46 after global placement),
