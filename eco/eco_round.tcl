@@ -411,6 +411,19 @@ foreach library [[ord::get_db] getLibs] {
 }
 set_dont_use $sequential
 
+# The flow's list of cells that no repair may use, the platform's too: its
+# probe cells carry met5 shapes beside the grid (in run r18 the stage's setup
+# repair took sky130_fd_sc_hd__probec_p_8 as a buffer twice, and sign-off's
+# grid, LVS, DRC and routing checks failed at both), and its lpflow cells
+# belong to other supplies. A session without the list stops here.
+if {![info exists ::env(DONT_USE_CELLS)] || [llength $::env(DONT_USE_CELLS)] == 0} {
+    error "eco: $round: DONT_USE_CELLS is not set"
+}
+if {[lsearch -glob $::env(DONT_USE_CELLS) *probec_p_8] < 0} {
+    error "eco: $round: DONT_USE_CELLS leaves out the probe cells"
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Keep the clock buffers and inverters as they are. Registers, clock gates
 # and macros stay free of dont_touch, since repair must buffer the nets into
 # them; the dont_use above keeps the first two at size, and a macro has no
