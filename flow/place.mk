@@ -15,6 +15,10 @@ export PLACE_DENSITY = 0.45
 export PRE_GLOBAL_PLACE_TCL = $(MISTLEY_FLOW)/pre_global_place.tcl
 export MISTLEY_RF_BOX_UM ?= 1800 1275 2500 1525
 export MISTLEY_RF_MAX_DENSITY ?= 50
+# Centre of the fragmenter's write stage (wr_data), held during global
+# placement at the east mouth of the write channel beside the CRC (x y in
+# um; pre_global_place.tcl)
+export MISTLEY_WRITE_STAGE_UM ?= 1700 566
 export POST_GLOBAL_PLACE_TCL = $(MISTLEY_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL = $(MISTLEY_FLOW)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(MISTLEY_FLOW)/connect_supplies.tcl

@@ -8,6 +8,16 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 
+# Free the write stage's registers that pre_global_place.tcl held
+set freed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_fragmenter/wr_data\\?\[} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        incr freed
+    }
+}
+puts "post_global_place: $freed wr_data registers freed"
+
 # Move the registers at ports and SRAM outputs beside their pins
 source $::env(MISTLEY_FLOW)/pin_registers.tcl
 
