@@ -8,7 +8,7 @@
 # each port register further than window ns from the mean at the slow
 # corner, on the extracted wires, moves to a register leaf of its clock
 # domain (the same clock gate, or none: mistley_clock_domain)
-# within reach um whose registers arrive nearer the mean, at most four to a
+# within reach um whose registers arrive nearer the mean, at most two to a
 # leaf over all passes, for up to three passes. The two clock nets of each move
 # are estimated from their placement until the round extracts them again,
 # and are routed again by the round (eco_reroute). Every other net keeps
@@ -18,13 +18,28 @@
 proc eco_balance_port_registers {clock window reach} {
     set block [ord::get_db_block]
     set total_moved 0
-    # At most four registers moved onto a leaf over all passes: in run
-    # r18 four a pass over three passes overloaded leaves (31 register
-    # clock pins over 150 ps at tt in sign-off, 218 ps on
-    # u_tdm_store/input_data[31])
+    # At most two registers moved onto a leaf over all passes (four in run
+    # r19): in run r18 four a pass over three passes overloaded leaves
+    # (31 register clock pins over 150 ps at tt in sign-off, 218 ps on
+    # u_tdm_store/input_data[31]).
+    #
+    # In run r19 the clock-tree stage had moved four registers onto each of
+    # the tdm_store leaves clknet_leaf_99_clk_regs and clknet_leaf_103_clk_regs
+    # and this step four more: sign-off found 39 register clock pins over
+    # 150 ps at tt, worst 246 ps on u_tdm_store/input_word[0] (0.373 ns at
+    # ss on the extracted wires), all on those two leaves and on
+    # u_regfile/clock_leaf_copy_net7218. This step cannot tell which
+    # registers the clock-tree stage moved, so it counts its own moves (two
+    # a leaf at most) and takes no leaf whose clock pins already reach
+    # ::eco_leaf_slew_ns at ss on the timer's present wires: 0.18 ns, where
+    # 150 ps at tt is about 0.228 ns at ss (ratio 1.52 on r19's leaf 99),
+    # which leaves room for the wire that a moved register adds.
+    if {![info exists ::eco_leaf_slew_ns]} {
+        set ::eco_leaf_slew_ns 0.18
+    }
     set taken [dict create]
     for {set pass 1} {$pass <= 3} {incr pass} {
-        set registers [mistley_port_registers $clock]
+        set registers [eco_port_registers $clock]
         if {![llength $registers]} {
             error "eco: no port register of $clock found"
         }
@@ -55,7 +70,8 @@ proc eco_balance_port_registers {clock window reach} {
                 lappend points $x $y
             }
             if {$sample ne ""} {
-                lappend leaves [list $net [mistley_clock_arrival $sample] $points [mistley_clock_domain $net]]
+                lappend leaves [list $net [mistley_clock_arrival $sample] $points [mistley_clock_domain $net] \
+                    [eco_leaf_slew $net]]
             }
         }
         set moved 0
@@ -68,9 +84,10 @@ proc eco_balance_port_registers {clock window reach} {
             set best ""
             set best_offset [expr {abs($arrival - $mean) - 0.05}]
             foreach leaf $leaves {
-                lassign $leaf net leaf_arrival points leaf_domain
+                lassign $leaf net leaf_arrival points leaf_domain leaf_slew
                 if {$net eq [$clock_pin getNet] || $leaf_domain ne $domain} continue
-                if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 4} continue
+                if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 2} continue
+                if {$leaf_slew >= $::eco_leaf_slew_ns} continue
                 set offset [expr {abs($leaf_arrival - $mean)}]
                 if {$offset >= $best_offset} continue
                 foreach {leaf_x leaf_y} $points {
@@ -131,6 +148,70 @@ proc eco_balance_port_registers {clock window reach} {
     }
     progress "$::round: $clock: $total_moved port registers moved to other leaves"
     return $total_moved
+}
+
+# The port registers of a clock as sign-off counts them: those that a port
+# reaches through logic (mistley_port_registers), and the ends of the scan
+# chains, whose scan input or output pins the functional mode times as
+# ports too. In run r19 sign-off's port skew was 0.509 ns at ss, the one
+# register over being the first of chain 4
+# (u_packet_buffer/g_bank[3].u_low/rd_data[0], SCD on scan_in[4]) at
+# 4.575 ns against a mean of 5.085 ns, which the clock-tree stage's set,
+# without the scan ports, leaves out.
+proc eco_port_registers {clock} {
+    set found [dict create]
+    foreach inst [mistley_port_registers $clock] {
+        dict set found [$inst getName] $inst
+    }
+    set ends 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![regexp {^scan_(in|out)} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set queue [list [$bterm getNet]]
+        set seen [dict create]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[mistley_is_register $inst]} {
+                    if {$input && [[$iterm getMTerm] getName] ne "SCD"} continue
+                    set clock_net [[$inst findITerm CLK] getNet]
+                    if {$clock_net ne "NULL" && [mistley_clock_root $clock_net] eq $clock} {
+                        if {![dict exists $found [$inst getName]]} {
+                            incr ends
+                        }
+                        dict set found [$inst getName] $inst
+                    }
+                } elseif {[regexp {__(buf|inv|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
+                    foreach other [$inst getITerms] {
+                        if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+                            lappend queue [$other getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    set ::eco_scan_ends $ends
+    return [dict values $found]
+}
+
+# Largest transition at the register clock pins of a clock net, at the
+# slow corner on the timer's present parasitics
+proc eco_leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+        if {$pin eq ""} {
+            error "eco: the timer has no pin [[$iterm getInst] getName]/CLK"
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
 }
 
 # Number of loads (input pins) on a net
