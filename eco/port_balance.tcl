@@ -8,13 +8,19 @@
 # each port register further than window ns from the mean at the slow
 # corner, on the extracted wires, moves to a register leaf of its clock
 # domain (the same clock gate, or none: mistley_clock_domain)
-# within reach um whose registers arrive nearer the mean, at most two to a
+# whose driver stands within reach um and whose registers arrive nearer the mean, at most two to a
 # leaf over all passes, for up to three passes. The two clock nets of each move
 # are estimated from their placement until the round extracts them again,
 # and are routed again by the round (eco_reroute). Every other net keeps
 # the start's extracted wires (::spef_files); the round's other edits come
 # after this step, since the timer's parasitics are laid anew here. Uses the procedures of
 # flow/clock_balance.tcl.
+# Largest clock-pin transition at ss of a leaf that may take a moved
+# register (see eco_balance_port_registers)
+set ::eco_leaf_slew_ns 0.18
+# Registers moved onto each leaf by this stage's steps together, two at most
+set ::eco_leaf_taken [dict create]
+
 proc eco_balance_port_registers {clock window reach} {
     set block [ord::get_db_block]
     set total_moved 0
@@ -34,10 +40,6 @@ proc eco_balance_port_registers {clock window reach} {
     # ::eco_leaf_slew_ns at ss on the timer's present wires: 0.18 ns, where
     # 150 ps at tt is about 0.228 ns at ss (ratio 1.52 on r19's leaf 99),
     # which leaves room for the wire that a moved register adds.
-    if {![info exists ::eco_leaf_slew_ns]} {
-        set ::eco_leaf_slew_ns 0.18
-    }
-    set taken [dict create]
     for {set pass 1} {$pass <= 3} {incr pass} {
         set registers [eco_port_registers $clock]
         if {![llength $registers]} {
@@ -66,10 +68,9 @@ proc eco_balance_port_registers {clock window reach} {
                 if {$sample eq ""} {
                     set sample [$iterm getInst]
                 }
-                lassign [$iterm getAvgXY] found x y
-                lappend points $x $y
             }
-            if {$sample ne ""} {
+            set points [eco_leaf_driver_point $net]
+            if {$sample ne "" && [llength $points]} {
                 lappend leaves [list $net [mistley_clock_arrival $sample] $points [mistley_clock_domain $net] \
                     [eco_leaf_slew $net]]
             }
@@ -86,7 +87,7 @@ proc eco_balance_port_registers {clock window reach} {
             foreach leaf $leaves {
                 lassign $leaf net leaf_arrival points leaf_domain leaf_slew
                 if {$net eq [$clock_pin getNet] || $leaf_domain ne $domain} continue
-                if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 2} continue
+                if {[dict exists $::eco_leaf_taken [$net getName]] && [dict get $::eco_leaf_taken [$net getName]] >= 2} continue
                 if {$leaf_slew >= $::eco_leaf_slew_ns} continue
                 set offset [expr {abs($leaf_arrival - $mean)}]
                 if {$offset >= $best_offset} continue
@@ -109,7 +110,7 @@ proc eco_balance_port_registers {clock window reach} {
             foreach net [list $old $best] {
                 dict set ::eco_reroute [$net getName] $net
             }
-            dict incr taken [$best getName]
+            dict incr ::eco_leaf_taken [$best getName]
             incr moved
             progress [format "%s: %s from %.3f ns onto %s" $::round [$inst getName] $arrival [$best getName]]
         }
@@ -197,6 +198,123 @@ proc eco_port_registers {clock} {
     }
     set ::eco_scan_ends $ends
     return [dict values $found]
+}
+
+# Unload the register leaves of a clock whose clock pins reach limit ns at
+# the slow corner on the extracted wires: their registers farthest from the
+# leaf's driver move, up to four a leaf, to another leaf of the same clock
+# domain whose driver stands within reach um of the register, whose clock
+# pins stay under ::eco_leaf_slew_ns, and whose registers' clock arrives
+# within 0.1 ns of the register's own, so that no path's clock moves by
+# more. The clock-tree stage moves up to four port registers onto a leaf
+# without a transition check (run r20's tree: 85 moves, ten leaves with
+# four), and in run r19 sign-off found two such leaves over 150 ps at tt.
+# The two nets of each move are routed again by the round (eco_reroute).
+proc eco_unload_slow_leaves {clock limit reach} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [mistley_clock_root $net] ne $clock} continue
+        set sample ""
+        set points {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            if {![mistley_is_register [$iterm getInst]]} continue
+            if {$sample eq ""} {
+                set sample [$iterm getInst]
+            }
+        }
+        set points [eco_leaf_driver_point $net]
+        if {$sample ne "" && [llength $points]} {
+            lappend leaves [list $net [mistley_clock_arrival $sample] $points [mistley_clock_domain $net] \
+                [eco_leaf_slew $net]]
+        }
+    }
+    set moved 0
+    set slow 0
+    # The slowest leaf first, so that it has the first choice of room
+    foreach leaf [lsort -real -decreasing -index 4 $leaves] {
+        lassign $leaf net leaf_arrival points domain leaf_slew
+        if {$leaf_slew < $limit} continue
+        incr slow
+        # The leaf's driver, and its registers farthest from it first
+        set dx 0
+        set dy 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found dx dy
+            }
+        }
+        set candidates {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            if {![mistley_is_register [$iterm getInst]]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend candidates [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+        }
+        set unloaded 0
+        foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+            if {$unloaded >= 4} break
+            lassign $candidate distance clock_pin x y
+            set inst [$clock_pin getInst]
+            set arrival [mistley_clock_arrival $inst]
+            set best ""
+            set best_offset 0.1
+            foreach other $leaves {
+                lassign $other other_net other_arrival other_points other_domain other_slew
+                if {$other_net eq $net || $other_domain ne $domain || $other_slew >= $::eco_leaf_slew_ns} continue
+                if {[dict exists $::eco_leaf_taken [$other_net getName]] && [dict get $::eco_leaf_taken [$other_net getName]] >= 2} continue
+                set offset [expr {abs($other_arrival - $arrival)}]
+                if {$offset >= $best_offset} continue
+                foreach {other_x other_y} $other_points {
+                    if {abs($other_x - $x) + abs($other_y - $y) <= $reach * 1000} {
+                        set best_offset $offset
+                        set best $other_net
+                        break
+                    }
+                }
+            }
+            if {$best eq ""} continue
+            $clock_pin disconnect
+            $clock_pin connect $best
+            foreach changed [list $net $best] {
+                dict set ::eco_reroute [$changed getName] $changed
+            }
+            dict incr ::eco_leaf_taken [$best getName]
+            incr unloaded
+            incr moved
+            progress [format "%s: %s from %s (%.3f ns at ss) onto %s, clock %.3f ns" $::round [$inst getName] \
+                [$net getName] $leaf_slew [$best getName] $arrival]
+        }
+    }
+    if {$moved} {
+        eco_remove_unloaded_clock_buffers
+        estimate_parasitics -placement
+        foreach {corner spef} $::spef_files {
+            read_spef -corner $corner $spef
+        }
+        dict for {name changed} $::eco_reroute {
+            est::estimate_parasitic_net [sta::find_net $name]
+        }
+        sta::delays_invalid
+    }
+    progress "$::round: $clock: $slow leaves at $limit ns or more at ss, $moved registers moved off them"
+    return $moved
+}
+
+# The place of a clock net's driver, as a list of x and y; a moved
+# register must stand within reach of the target leaf's driver. Measured
+# from the leaf's registers instead, a leaf crept along the north edge in
+# run r19, pass by pass: clknet_leaf_99_clk_regs, driven from x = 2,044 um,
+# took port registers up to x = 2,662 um (0.373 ns at ss).
+proc eco_leaf_driver_point {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            return [list $x $y]
+        }
+    }
+    return {}
 }
 
 # Largest transition at the register clock pins of a clock net, at the

@@ -28,6 +28,13 @@ source [file join [file dirname $::env(ECO_EDITS)] port_balance.tcl]
 if {![info exists ::eco_reroute]} {
     set ::eco_reroute [dict create]
 }
+# First take registers off leaves whose clock pins reach 0.21 ns at ss
+# (150 ps at tt is about 0.228 ns at ss), onto leaves of the same domain
+# nearby with the same clock arrival (eco_unload_slow_leaves)
+set unload_moves 0
+foreach clock {clk axil_clk} {
+    incr unload_moves [eco_unload_slow_leaves $clock 0.21 200]
+}
 set port_moves [eco_balance_port_registers clk 0.2 200]
 
 # Move input port buffers back beside their pins, after the port
@@ -41,7 +48,7 @@ progress "$round: [llength $pulled] buffers moved beside their input pins"
 lassign [slack_summary slow max] setup_wns
 lassign [slack_summary fast min] hold_wns
 if {$setup_wns >= 0 && $hold_wns >= 0 && [dict size $start_violations] == 0 && ![llength $antenna_pins]
-    && ![llength $pulled] && !$port_moves} {
+    && ![llength $pulled] && !$port_moves && !$unload_moves} {
     set nothing_to_do 1
     progress "$round: no setup, hold, transition, capacitance or antenna miss, nothing to do"
     return
