@@ -1,16 +1,30 @@
-# Rev A clean-up round: route again the nets at the detailed router's last
-# violations of the rev A ECO stage
+# Rev A clean-up round: what the rev A ECO stage's last detailed route left
 #
-# In run r16 the stage's diode pass put a diode beside an input of
-# u_regfile/net3596 in the dense register-file region at x = 2,110 um,
-# y = 1,460 um, and its detailed route ended after its 24 iterations with
-# 5 met1 and met2 shorts and spacing violations there, held from its 14th
-# iteration on. Here the nets that those markers name, and every signal
-# net of the cells within 3 um of them, lose their wires and are routed
-# again from a fresh global route, with the clock trunks on their own
-# guides (eco_round.tcl). No cell is added, resized or moved. The start's
-# last report of the detailed router lies in the start round's own report
-# and result folders.
+# 1. Routing violations. In run r16 the stage's diode pass put a diode
+#    beside an input of u_regfile/net3596 in the dense register-file region
+#    at x = 2,110 um, y = 1,460 um, and its detailed route ended after its
+#    24 iterations with 5 met1 and met2 shorts and spacing violations
+#    there, held from its 14th iteration on. The nets that those markers
+#    name, and every signal net of the cells within 3 um of them, lose
+#    their wires and are routed again from a fresh global route, with the
+#    clock trunks on their own guides (eco_round.tcl).
+# 2. Transitions and loads. The stage repairs on its start's extracted
+#    wires, and its routes and diode passes then lay new ones: in run r19
+#    the stage's repair ended at 16 pins over the limit by the estimate, and
+#    its routed result held 17, up to 1.09 ns on register-file nets that its
+#    diode passes had routed again. The signal nets over a limit on this
+#    round's extracted start are repaired as the stage repairs them
+#    (repair_nets_scaled in eco_round.tcl); clock nets stay as built.
+# 3. Antennas. Three diode passes in run r19's stage left 6 nets over the
+#    ratio, each with up to six diodes within 10 um of the gate pin: the
+#    long wire is a single met1 or met2 piece at the pin, which the diodes,
+#    joined on another layer, do not share. A buf_8 beside each such gate
+#    pin of a signal net takes that wire on a gate 3 to 4.7 times larger
+#    (0.7425 um2 against 0.159 to 0.2475) and leaves the pin a short net.
+#    Clock pins are left to the diode passes that follow the route.
+# Hold is then repaired at ff with the stage's margin, and setup at ss if
+# the new buffers cost a miss. The start's last report of the detailed
+# router lies in the start round's own report and result folders.
 
 set start_results [file dirname $::env(ECO_START_ODB)]
 set start_round [string map {eco_ {}} [file tail $start_results]]
@@ -31,19 +45,18 @@ if {[llength $passes]} {
         set report [lindex $routes end]
     }
 }
-if {$report eq ""} {
-    # The start round routed nothing in detail and kept its wires
-    set nothing_to_do 1
-    progress "$round: the start round ran no detailed route, nothing to do"
-    return
-}
-progress "$round: last detailed route of $start_round: [file tail $report]"
-
-# Read its markers: the nets and boxes
 set marker_nets {}
 set boxes {}
 set markers 0
-set stream [open $report]
+if {$report eq ""} {
+    # The start round routed nothing in detail and kept its wires
+    progress "$round: the start round ran no detailed route"
+    set stream [open /dev/null]
+} else {
+    progress "$round: last detailed route of $start_round: [file tail $report]"
+    set stream [open $report]
+}
+# Read its markers: the nets and boxes
 foreach line [split [read $stream] \n] {
     if {[regexp {^\s*violation type:} $line]} {
         incr markers
@@ -63,11 +76,27 @@ close $stream
 if {$markers != [llength $boxes]} {
     error "eco: $round: $markers markers but [llength $boxes] boxes in $report"
 }
-if {$markers == 0} {
+
+# The antenna pins on this round's start
+set pin_name ""
+set antenna_pins {}
+set stream [open [file join $out ${round}_before_antennas.rpt]]
+foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin_name]} {
+        continue
+    }
+    if {[string match *VIOLATED* $line] && $pin_name ni $antenna_pins} {
+        lappend antenna_pins $pin_name
+    }
+}
+close $stream
+
+if {$markers == 0 && [dict size $start_violations] == 0 && ![llength $antenna_pins]} {
     set nothing_to_do 1
-    progress "$round: $start_round's last detailed route left no violation, nothing to do"
+    progress "$round: no routing violation, no signal net over a limit and no antenna pin left, nothing to do"
     return
 }
+progress "$round: $markers routing violations, [dict size $start_violations] signal nets over a limit, [llength $antenna_pins] antenna pins"
 
 # Name the nets to route again: those of the markers, and the signal nets
 # of every cell within 3 um of a marker, the clock trunks aside (they are
@@ -113,3 +142,52 @@ progress "$round: $markers violations in [file tail $report] on [llength $marker
 
 # Stop the detailed route after as many iterations as a diode pass
 set ::env(DETAILED_ROUTE_END_ITERATION) $::env(ECO_DIODE_END_ITER)
+
+# Repair the signal nets over the transition or load limit
+if {[dict size $start_violations]} {
+    repair_nets_scaled $start_violations 20
+}
+
+# A buf_8 beside each gate pin of a signal net over the antenna ratio
+set buffered 0
+set left_pins 0
+foreach pin_name $antenna_pins {
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: $round: no instance $inst_name for antenna pin $pin_name"
+    }
+    set iterm [$inst findITerm $term]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: $round: no net at antenna pin $pin_name"
+    }
+    if {[[$iterm getNet] getSigType] ne "SIGNAL" || [[$inst getMaster] isBlock]} {
+        incr left_pins
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set pin [get_pins "$inst_name/$term"]
+    if {$pin eq ""} {
+        error "eco: $round: the timer has no pin $pin_name"
+    }
+    incr buffered
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_clean_antenna_$buffered -net_name eco_clean_antenna_net_$buffered
+}
+count_edits "$buffered gate pins over the antenna ratio buffered, $left_pins clock or macro pins left to the diode passes"
+
+# Hold at ff with the stage's margin, and setup at ss if the buffers cost it
+if {[dict size $start_violations] || $buffered} {
+    repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    count_edits "hold repaired"
+    lassign [slack_summary slow max] setup_wns
+    if {$setup_wns < 0} {
+        repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+        count_edits "setup repaired"
+    }
+    report_round edited
+}
