@@ -241,8 +241,8 @@ proc mistley_clock_arrival {inst} {
 
 # Put each port register of a clock whose clock arrives more than window ns
 # from the port registers' mean onto a register leaf of the same clock
-# domain (mistley_clock_domain) within reach um whose registers arrive
-# nearer the mean, at most four registers to a leaf over all passes, for
+# domain (mistley_clock_domain) whose driver stands within reach um and
+# whose registers arrive nearer the mean, at most four registers to a leaf over all passes, for
 # up to five passes with the timer
 # read again between them. Sign-off holds the port registers of a block
 # with macros within 0.5 ns of their mean; in run r16 rd_err arrived
@@ -288,10 +288,21 @@ proc mistley_balance_port_registers {clock window reach corner} {
                 if {$sample eq ""} {
                     set sample [$iterm getInst]
                 }
-                lassign [$iterm getAvgXY] found x y
-                lappend points $x $y
             }
-            if {$sample ne ""} {
+            # A moved register must stand within reach of the leaf's
+            # driver. Counted from the leaf's registers, moved ones
+            # included, a leaf crept pass by pass: in run r19
+            # clknet_leaf_99_clk_regs, driven from x = 2,044 um, took port
+            # registers up to x = 2,662 um along the north edge here, and
+            # sign-off read 246 ps at tt at its clock pins
+            set points {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lassign [$iterm getAvgXY] found x y
+                    set points [list $x $y]
+                }
+            }
+            if {$sample ne "" && [llength $points]} {
                 lappend leaves [list $net [mistley_clock_arrival $sample] $points [mistley_clock_domain $net]]
             }
         }

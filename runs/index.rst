@@ -356,13 +356,28 @@ markers.
      - 0 (router); sign-off: 1 short, 1 open, 6 DRC markers at two
        repaired cells; 0 antenna nets
      - 0.500 (cells)
-   * - :doc:`r19_clock_domains` (running)
+   * - :doc:`r19_clock_domains`
      - 4
-     - r18's placement with moves kept in their clock domain and the read
-       answer's multicycle path; reached the detailed route
-     - +0.348 (ss, 12.7 ns, placement); +0.032 after the clock trees
+     - rev A at 13.2 ns (make final); sign-off SIGNOFF FAIL: antenna
+       (6 nets), transitions (17 pins at ss), clock pins over 150 ps at tt
+       (39) and port skew (0.509 ns); equivalence, gate-level simulation,
+       grid and routing pass
+     - +0.348 (ss, 12.7 ns, placement); +0.032 after the clock trees;
+       sign-off +0.0496 at 13.2 ns; flow's routed database -0.451 at
+       12.7 ns (the CRC's answer across the die)
+     - 0.000 (13.2 ns)
+     - +0.067 (ff, sign-off)
+     - 0 in every route
+     - 0 after 9 iterations (53 minutes); 0 after the ECO stage
+     - 0.500 (cells)
+   * - :doc:`r20_write_stage` (running)
+     - 4
+     - r19's flow with the write stage held beside the CRC at global
+       placement; reached the global route
+     - +0.493 (ss, 12.7 ns, placement); +0.054 after the clock trees
+       (``rad_ready`` to ``tdm_ready``)
      - 0.000
      - +0.150 (ff, 12.7 ns, after the clock trees)
-     - 0 in every route
+     -
      -
      -

@@ -33,13 +33,17 @@ checks alone then passed).
 The flow at the current commit is not r16's: its clock trees are shaped
 from the floorplan (run r17), global placement keeps half the sites of
 the register file's old area free (run r18), register moves between clock
-leaves keep each register's clock domain, and the read answer has its
-multicycle path (after run r18). Run r18 routed clean and went through
-sign-off, which failed: its final netlist was wrong, since the
-port-register moves had put gated registers on other gates' leaves
-([r18](runs/r18_register_file_room.rst)). Run r19, with the fixes, was
-building when this README was written and gives no figure below; no
-figure below comes from the current flow past the global route.
+leaves keep each register's clock domain, the read answer has its
+multicycle path (after run r18), the fragmenter's write stage is held
+beside its CRC at global placement, and the rev A ECO stage and its
+clean-up round repair what run r19's sign-off found (after run r19).
+Run r19 went through sign-off on its rev A, which failed on antenna,
+transitions, clock-pin transitions and port skew and passed equivalence,
+gate-level simulation, setup, grid and routing
+([r19](runs/r19_clock_domains.rst)); its figures stand beside r16's
+below, marked r19. Run r20, with the write stage moved, was building
+when this README was written and gives no figure past the global route
+([r20](runs/r20_write_stage.rst)).
 Figures marked r13, r12, r11, r08 or r07 come from those runs. Paths
 through the SRAMs and the SRAM power rest on typical-only models, so those
 figures are estimates.
@@ -153,9 +157,11 @@ Closed:
 
 Open (the design is not signed off, and release 1.0 is not declared):
 
-- Sign-off of rev A on run r16 misses transitions (209 pins over 0.5 ns
-  at ss, 32 at tt, 4 at ff) and port skew (0.790 ns), each in
-  `signoff/pending` ([r16](runs/r16_rebuild_and_clean_up.rst)).
+- Sign-off of rev A: the recorded run (r16) misses transitions (209 pins
+  over 0.5 ns at ss, 32 at tt, 4 at ff) and port skew (0.790 ns), each in
+  `signoff/pending` ([r16](runs/r16_rebuild_and_clean_up.rst)); the latest
+  run (r19, below) misses antenna, transitions, clock-pin transitions and
+  port skew.
 - Transitions: the rev A ECO stage repairs each net over the limit with
   its wires scaled to its extracted length (299 pins to 126 by its own
   count), but its clean-up round routed 99 register-file nets again
@@ -175,27 +181,38 @@ Open (the design is not signed off, and release 1.0 is not declared):
   ECO stage on the extracted wires); at the clock-tree stage, by the
   placement estimate, the port registers of `clk` then lie between 5.411
   and 6.023 ns (r16's tree 4.470 to 5.905 ns), and clock pins over
-  0.5 ns fell from 62 to 2. Not yet measured on a routed database or in
-  sign-off.
-- Run r18's rev A (flow of commit `704ea64`, ECO stage fixed on the
-  way): sign-off SIGNOFF FAIL. Its final netlist fails gate-level
-  simulation in every run and equivalence on 24 registers: the
-  port-register moves (at the clock-tree stage and in the ECO stage) put
-  registers of the register file's gated profile tables on other gates'
-  leaves. Fixed at the cause (moves keep the clock domain), not yet run.
-  Also: the register read missed 13.2 ns by 0.144 ns (now a proved
-  multicycle path), 31 clock pins over 150 ps at tt where leaves took
-  up to twelve moved registers (now four at most), and at two cells that
-  the ECO stage's setup repair touched on that path, the supply cut off,
-  one short, one open and six DRC markers, cause not traced. Port skew
-  (0.472 ns) and transitions (7 pins) came out under or near their limits
-  there, but on a wrong netlist, so both stay open.
-- Run r19 (all of the above) had finished its global route and started
-  its detailed route when this README was written: placement +0.348 ns,
-  after the clock trees +0.032 ns at 12.7 ns, no overflow in any global
-  route, 22 pins over the transition limit after the repair passes
-  ([r19](runs/r19_clock_domains.rst)). Its detailed route, rev A ECO
-  stage and sign-off are still to come.
+  0.5 ns fell from 62 to 2. On r19's rev A, routed and through the ECO
+  stage, sign-off read 0.509 ns at ss (one register over, see below).
+- Run r19's rev A (flow of commits `0ac37d0` and `2da9485`, ECO scripts
+  of `7251df3`; [r19](runs/r19_clock_domains.rst)): sign-off SIGNOFF
+  FAIL on four items, each traced to its cause. Antenna: 6 nets, whose
+  long wire is one met1 or met2 piece at the gate pin that the diodes,
+  joined on another layer, do not share (three diode passes left 6, 6).
+  Transitions: 17 pins over 0.5 ns at ss, 4 at tt (r16: 209), on four
+  nets that the stage's own routes and diode passes laid anew after its
+  repair. Clock pins: 39 over 150 ps at tt (worst 246 ps) on three
+  leaves that took moved registers at the clock-tree stage and again in
+  the stage, one of which crept along the north edge (driver at
+  x = 2,044 um, registers up to x = 2,662 um), since a move's reach
+  counted from the leaf's registers. Port skew: 0.509 ns at ss, one
+  register over, the first of scan chain 4, which sign-off counts as a
+  port register and the stage's set left out. The clean-up round now
+  repairs the transitions and buffers the antenna pins (on r19: 17 to 7
+  pins by its estimate, 5 of 6 pins buffered; its route and a sign-off
+  of the result had not ended when this README was written), and the
+  stage takes the scan chains' ends into its set, unloads slow leaves
+  and counts reach from a leaf's driver (a dry run on r19 moved 8
+  registers off three of the four slow leaves). The far registers of
+  r19's leaf 99 lie out of every other leaf's reach, so the ECO stage
+  cannot mend such a leaf; the clock-tree stage now counts reach from a
+  leaf's driver as well, which run r20's tree, built before that change,
+  does not (its farthest register stands 241 um from its leaf's driver).
+- Rev A at 12.7 ns: on r19's routed database the CRC's answer crossed
+  the die to `wr_data` through 26 repeaters, -0.451 ns at ss, and the
+  core reset's path to `u_fragmenter/beat_bytes[3]` lies +0.038 ns from
+  failing (review case R4-6). Run r20 holds `wr_data` beside the CRC
+  (placement +0.493 ns at 12.7 ns, the CRC's paths no longer among the
+  worst); its route, rev A and sign-off at 12.7 ns are still to come.
 - Run r17's route did not converge (cured in run r18, see Closed): repair packs the register file
   (50 um bins up to 0.83 of cell area after placement repair and 0.91
   after the global route's repair, against 0.46 after global placement),
