@@ -503,7 +503,16 @@ or answered with the report that shows why not.
        constraints now carry that multicycle path, with a proof that the
        slave holds ``rd_addr`` through the edge before each edge that takes
        the answer (``make check-read-hold``, seen to fail on a slave that
-       loads ``rd_addr`` as the read starts); run r19 builds with it: open
+       loads ``rd_addr`` as the read starts). r19, with it: sign-off passes
+       13.2 ns (+0.0496 ns); on the flow's routed database at 12.7 ns the
+       CRC's answer to ``u_fragmenter/wr_data`` fails by 0.451 ns (26
+       repeaters across the die: the CRC east of the SRAM columns, the
+       ``wr_data`` registers at the write channel's west end) and the core
+       reset's path to ``beat_bytes[3]`` lies +0.038 ns from failing. Fixed
+       at the cause in placement (``wr_data`` held beside the CRC at global
+       placement, run r20: +0.493 ns at 12.7 ns after placement, the CRC's
+       paths no longer among the worst); no RTL change. Run r20's routed
+       figures at 12.7 ns are still to come: open
    * - R4-7
      - Cell area grew from 0.269 mm2 at synthesis to 0.444 mm2 routed (+65%).
      - medium
