@@ -50,18 +50,18 @@ figures are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| sign-off, rev A | SIGNOFF PASS | whole run on the r16 GDS (after the rev A ECO stage and its clean-up round) in both modes at ss, tt and ff: lock, design, size, structure, equivalence, bench, crossings, coverage, placement, grid, parasitics, corners, power, macros, gate-level simulation, constrained, exceptions, SDC, mutants, IR, routing, RTL, LVS, DRC and goals pass (25); setup (+0.515 ns) and antenna (no net over the ratio) failed only on their pending rows, which the run showed closed, and pass with the rows removed (`--only antenna,slack`); transitions (209 pins over 0.5 ns at ss) and port skew (0.790 ns at ss) stay open in `signoff/pending`; `record` wrote r16's figures to `runs/signoff.csv`. Verdict SIGNOFF FAIL. Not signed off | `signoff/pending`, [r16](runs/r16_rebuild_and_clean_up.rst) |
-| core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | r16: setup +0.515 ns at ss, hold +0.069 ns at ff, 0 failing endpoints in both modes (`rst_n` now meets: the rev A ECO stage moves its input buffers beside the pin) | sign-off `slack`, [r16](runs/r16_rebuild_and_clean_up.rst) |
+| sign-off, rev A | SIGNOFF PASS | whole run on the r16 GDS (after the rev A ECO stage and its clean-up round) in both modes at ss, tt and ff: lock, design, size, structure, equivalence, bench, crossings, coverage, placement, grid, parasitics, corners, power, macros, gate-level simulation, constrained, exceptions, SDC, mutants, IR, routing, RTL, LVS, DRC and goals pass (25); setup (+0.515 ns) and antenna (no net over the ratio) failed only on their pending rows, which the run showed closed, and pass with the rows removed (`--only antenna,slack`); transitions (209 pins over 0.5 ns at ss) and port skew (0.790 ns at ss) stay open in `signoff/pending`; `record` wrote r16's figures to `runs/signoff.csv`. Verdict SIGNOFF FAIL. r19 (whole run on the ECO stage's GDS, configuration of commit `6c34726`): 26 pass, equivalence, gate-level simulation, grid, routing, LVS and DRC among them; antenna (6 nets), clocks (39 clock pins over 150 ps at tt, port skew 0.509 ns) and record fail, transitions (17 pins at ss) open. Not signed off | `signoff/pending`, [r16](runs/r16_rebuild_and_clean_up.rst) |
+| core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | r16: setup +0.515 ns at ss, hold +0.069 ns at ff, 0 failing endpoints in both modes (`rst_n` now meets: the rev A ECO stage moves its input buffers beside the pin); r19: setup +0.0496 ns at ss (the stage's own timing +0.050 ns), hold +0.067 ns at ff | sign-off `slack`, [r16](runs/r16_rebuild_and_clean_up.rst) |
 | core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, 15 ps above 3% of 12.7 ns, kept) | r16's rev A database in sign-off at 12.7 ns (`slack`, `clocks`, `electrical`, `ir`, `power`): setup +0.139 ns at ss (the core reset's distribution to `u_fragmenter/beat_bytes[3]`), TNS 0, hold +0.069 ns at ff, 0 failing endpoints, so no rev B round has a setup or hold path to mend; transitions (209 pins) and port skew (0.790 ns) miss as at 13.2 ns. The rev B rounds have not run on r16; a trial of round 1 on r13's rev A touched 13 instances (0.03%) | [r16](runs/r16_rebuild_and_clean_up.rst), [rev B trial on r13](runs/r13_revb_round1.rst) |
 | global routing | no overflow | 0 in r07, r08, r11, r12, r13 and r16 (after two passes of repair and a fresh route of every net) | [r08](runs/r08_designed_trees.rst), [r13](runs/r13_fanout_and_fresh_repair.rst) |
-| detailed routing | no violation, no open net | r16: the flow's route 0 violations after 27 iterations; the rev A ECO stage left 5 shorts beside a new diode, which the clean-up round removed (0 violations, 0 antenna nets); sign-off `routing`, LVS, DRC and antenna pass | [r16](runs/r16_rebuild_and_clean_up.rst) |
+| detailed routing | no violation, no open net | r16: the flow's route 0 violations after 27 iterations; the rev A ECO stage left 5 shorts beside a new diode, which the clean-up round removed (0 violations, 0 antenna nets); sign-off `routing`, LVS, DRC and antenna pass; r19: 0 violations after 9 iterations (53 minutes) and after the ECO stage, sign-off `routing`, LVS and DRC pass, antenna fails on 6 nets | [r16](runs/r16_rebuild_and_clean_up.rst) |
 | egress throughput | 1000 words per 1000 cycles | 1000 | bench `+test=workload` |
 | capacity request to acknowledge | 4 cycles or fewer | 3 cycles | `make check-latency` |
 | TDM slot read to egress pin | 5 cycles or fewer | 5 at most (measured, not proved) | `make check-latency` |
 | cells | about 36,000 (ceiling 72,000) | 40,842 at synthesis; 51,374 in r16's rev A (fill, tap, decap and diodes aside) | [r01](runs/r01_trial_synthesis.rst), [r16](runs/r16_rebuild_and_clean_up.rst) |
 | utilization at the floorplan | 48% of a 4:3 core | 48.1%, core 2,850.6 x 2,135.2 um, die 2,871.1 x 2,158.3 um | `make check-floorplan` |
-| static IR drop | 3% per rail | r16: 0.046% (0.83 mV, 142.9 mW, 85.5 mW of it in the SRAMs) at 13.2 ns and 0.047% (0.84 mV, 146.7 mW) at 12.7 ns, fed over the block's met5 pins; estimates, as the SRAM power is | sign-off `ir`, `power` |
-| clock trees | transition 150 ps at tt; port skew 0.5 ns (sign-off) | r16: every register clock pin within 150 ps at tt (worst 74 ps); port skew 0.790 ns at ss (14 of 240 port registers over; r13 0.752 ns); `clk` insertion 4.07 to 6.00 ns at ss (mean 4.94), 1.54 to 2.19 ns at ff (mean 1.86) | sign-off `clocks`, `make check-clocks`, `doc/implementation.rst` |
+| static IR drop | 3% per rail | r16: 0.046% (0.83 mV, 142.9 mW, 85.5 mW of it in the SRAMs) at 13.2 ns and 0.047% (0.84 mV, 146.7 mW) at 12.7 ns, fed over the block's met5 pins; r19: 0.05% (0.83 mV, 142.0 mW) at 13.2 ns; estimates, as the SRAM power is | sign-off `ir`, `power` |
+| clock trees | transition 150 ps at tt; port skew 0.5 ns (sign-off) | r16: every register clock pin within 150 ps at tt (worst 74 ps); port skew 0.790 ns at ss (14 of 240 port registers over; r13 0.752 ns); `clk` insertion 4.07 to 6.00 ns at ss (mean 4.94), 1.54 to 2.19 ns at ff (mean 1.86); r19: 39 register clock pins over 150 ps at tt (worst 246 ps, three leaves that took moved registers), port skew 0.509 ns at ss (one of 242 over) | sign-off `clocks`, `make check-clocks`, `doc/implementation.rst` |
 | scan | every flop on a chain, eight chains | 97 flops on chain 0 (`axil_clk`), 738 on each of chains 1 to 7; a flush passes on the routed netlist of r16 | `make check-scan` |
 | bench, coverage, mutants | pass; 90% of lines and branches | pass; 100% of lines, 99.7% of branches; mutants 30 of 30 and 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
 
@@ -151,6 +151,16 @@ Closed:
   (r17: 185), the passes' estimate ended at 27 pins over the transition
   limit (r17: 287) and the detailed route was clean after 11 iterations
   in 36 minutes ([r18](runs/r18_register_file_room.rst)).
+- Run r18's wrong final netlist: port-register moves now keep each
+  register's clock domain, and r19's final netlist passes sign-off's
+  equivalence, RTL and gate-level simulation checks
+  ([r19](runs/r19_clock_domains.rst)).
+- Run r18's grid, LVS and DRC faults: two probe cells (met5 shapes) that
+  the ECO stage's repair had used as buffers; the ECO rounds now read the
+  flow's dont-use list, and r19's grid, routing, LVS and DRC pass.
+- The flow's timing against sign-off on r19's rev A: the ECO stage's own
+  routed figures (+0.050 ns setup at ss, +0.067 ns hold at ff, 13.2 ns)
+  against sign-off's (+0.0496 and +0.067 ns).
 - Own checks for the ECO rounds (instances touched against the 3% cap; frozen
   macros, pins, clock-tree cells and supply wires), each seen to fail on bad
   input in CI (`make test-checks`).
