@@ -460,6 +460,19 @@ is taken away after global placement (``flow/pre_global_place.tcl``). The
 placer then puts the register file east of that area, nearer the core's east
 edge, and r18's global route had no overflow in any of its routes.
 
+The fragmenter's CRC (about 6,700 cells) has no room in the west, which the
+packet buffer's columns fill, and global placement puts it east of them; its
+64 ``wr_data`` registers, which feed the CRC and the SRAM data pins and load
+the CRC's answer, went to the write channel's west end, and the answer then
+crossed the die (run r19: 26 repeaters, -0.451 ns at 12.7 ns on the routed
+database). From run r20 global placement holds the ``wr_data`` registers in
+an 8 by 8 array centred at (1,700, 566) um, the east mouth of the write
+channel between the SRAM columns and the CRC, and frees them for
+legalization after it (``flow/pre_global_place.tcl``,
+``flow/post_global_place.tcl``). The die crossing then falls on the port
+registers to ``wr_data`` (+8.8 ns on r19) and ``wr_data`` to the SRAM data
+pins (+6.4 ns), which have the room.
+
 The scheduler, the queue pointers, the frame builder, the capacity-change
 control and egress sit in the east region, near the radio and capacity-change
 pins. The two TDM macros, 960 um wide together, sit side by side at the north
