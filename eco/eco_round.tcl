@@ -674,6 +674,7 @@ if {$antennas > 0} {
     set reroute_ndr [expr {[dict size $changed_nets] == 0}]
     for {set pass 1} {$pass <= 3 && $antennas > 0} {incr pass} {
         progress "$round: $antennas antenna nets, diodes $pass"
+        set before $antennas
         set antennas [mistley_antenna_diodes ${round}_$pass $reroute_ndr $::env(ECO_DIODE_END_ITER)]
         set reroute_ndr 0
         set report $::env(REPORTS_DIR)/5_route_drc_diodes_${round}_$pass.rpt
@@ -683,6 +684,14 @@ if {$antennas > 0} {
             close $stream
         }
         progress "$round: diode pass $pass left $markers routing violations and $antennas antenna nets"
+        # A pass that leaves as many nets as it found stops the passes: the
+        # diodes beside those pins do not count for the wire that breaks the
+        # rule (run r19's stage: 6, then 6; its clean-up round: 1, 1, 1 at
+        # 15 minutes a pass on four threads)
+        if {$antennas >= $before && $markers == 0} {
+            progress "$round: diode pass $pass changed nothing, no further pass"
+            break
+        }
     }
 }
 progress "$round: $antennas antenna nets left"
