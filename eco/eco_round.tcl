@@ -229,7 +229,11 @@ proc repair_nets {nets margin} {
         lappend held $net
     }
     progress "$::round: repairing [dict size $nets] nets, [llength $held] nets held"
-    repair_design -slew_margin $margin -cap_margin $margin
+    # Split wires over 1 mm on these nets: in run r19, scan_out[3] ran
+    # 1,330 um from a buf_16 to its pin, 0.557 ns at the pin in sign-off,
+    # and the repair without a length limit left it as it was (the driver
+    # at its largest size); with the limit it put two buffers on it
+    repair_design -slew_margin $margin -cap_margin $margin -max_wire_length 1000
     foreach net $held {
         $net setDoNotTouch 0
     }
