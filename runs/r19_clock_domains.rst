@@ -190,5 +190,58 @@ What it decided
 - The clean-up round after the stage repairs the signal nets over a
   transition or load limit on its extracted start, and puts a buf_8
   beside each gate pin of a signal net still over the antenna ratio,
-  then routes them (commit after this record). Its first run, on this
-  database at four threads, is recorded below when it ends.
+  then routes them (commit ``83cbde4``). Its first run is below.
+
+The clean-up round as rewritten, on this database
+-------------------------------------------------
+
+``make final`` ran the clean-up round again with ``eco/reva_clean.tcl``
+of commit ``83cbde4`` (its key changed, so it alone ran), on four threads
+beside run r20's route, so its detailed routes are not the twelve-thread
+ones that a rebuild would give. 73 minutes:
+
+::
+
+    eco: reva_clean before: 17 max transition, 0 max capacitance violations
+    eco: reva_clean before: 6 antenna nets
+    eco: reva_clean: 0 routing violations, 4 signal nets over a limit, 6 antenna pins
+    eco: reva_clean: transitions and capacitance repaired on 2 nets at wire scale 5.0: 1 added, 2 resized
+    eco: reva_clean: 5 gate pins over the antenna ratio buffered, 1 clock or macro pins left to the diode passes: 5 added, 0 resized
+    eco: reva_clean edited: 7 max transition, 0 max capacitance violations
+    eco: reva_clean: detailed routing pass 1 left 0 violations (1348 s)
+    eco: reva_clean: diode pass 1 left 0 routing violations and 1 antenna nets (2284 s)
+    eco: reva_clean: diode pass 2 left 0 routing violations and 1 antenna nets (3288 s)
+    eco: reva_clean touched: 6 added, 2 resized, 0 moved, 0 removed, 8 in all, 0.02% of 51187 instances (fill, tap, decap and diode aside); 3 diodes added
+    eco: reva_clean after: setup at ss WNS 0.049 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: reva_clean after: hold at ff WNS 0.069 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: reva_clean after: 4 max transition, 0 max capacitance violations
+
+Sign-off of its result, ``--only antenna,electrical,clocks,slack``
+(configuration of commit ``83cbde4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - the stage's result
+     - after the clean-up round
+   * - antenna
+     - 6 nets
+     - 1 net: ``clknet_leaf_103_clk_regs`` on met1 at
+       ``u_tdm_store/input_data[25]`` CLK (444.5 against 400), a clock pin
+       of one of the crept leaves, which the round leaves to diodes
+   * - transitions at ss / tt
+     - 17 / 4 pins, worst 1.086 ns
+     - 4 / 0 pins, worst 0.557 ns at ``scan_out[3]``: a single 1,330 um
+       wire from a ``buf_16``, which repair without a length limit left
+       alone (the round's repair now splits wires over 1 mm on the nets
+       it repairs; a trial on this net put two buffers on it)
+   * - clocks
+     - 39 pins over 150 ps at tt; port skew 0.509 ns
+     - the same (the round moves no register): 243 ps; 0.509 ns
+   * - setup, hold
+     - +0.0496, +0.067 ns
+     - pass, +0.049, +0.069 ns
+
+The third diode pass changed nothing either; the passes now stop after a
+pass that leaves as many nets as it found.

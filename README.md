@@ -207,9 +207,11 @@ Open (the design is not signed off, and release 1.0 is not declared):
   counted from the leaf's registers. Port skew: 0.509 ns at ss, one
   register over, the first of scan chain 4, which sign-off counts as a
   port register and the stage's set left out. The clean-up round now
-  repairs the transitions and buffers the antenna pins (on r19: 17 to 7
-  pins by its estimate, 5 of 6 pins buffered; its route and a sign-off
-  of the result had not ended when this README was written), and the
+  repairs the transitions and buffers the antenna pins: on r19 sign-off
+  then read 4 pins over at ss, 0 at tt (worst 0.557 ns on `scan_out[3]`,
+  a 1 mm wire that its repair now splits) and 1 antenna net, on a clock
+  pin of a crept leaf (sign-off `--only antenna,electrical,clocks,slack`
+  on its result); and the
   stage takes the scan chains' ends into its set, unloads slow leaves
   and counts reach from a leaf's driver (a dry run on r19 moved 8
   registers off three of the four slow leaves). The far registers of
