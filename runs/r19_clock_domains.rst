@@ -245,3 +245,8 @@ Sign-off of its result, ``--only antenna,electrical,clocks,slack``
 
 The third diode pass changed nothing either; the passes now stop after a
 pass that leaves as many nets as it found.
+
+The ECO rounds' dont-use guard (commit ``7251df3``) was seen to stop a
+round twice on this database: with ``DONT_USE_CELLS`` empty (``eco:
+guard: DONT_USE_CELLS is not set``) and with a list that leaves out the
+probe cells (``eco: guard: DONT_USE_CELLS leaves out the probe cells``).
