@@ -373,11 +373,13 @@ markers.
    * - :doc:`r20_write_stage` (running)
      - 4
      - r19's flow with the write stage held beside the CRC at global
-       placement; reached the global route
-     - +0.493 (ss, 12.7 ns, placement); +0.054 after the clock trees
-       (``rad_ready`` to ``tdm_ready``)
+       placement; routed, make final running
+     - +0.493 (ss, 12.7 ns, placement); +0.054 after the clock trees;
+       routed (flow's final database) +0.127 at 12.7 ns and +0.377 at
+       13.2 ns (``rad_ready`` to ``tdm_ready``)
      - 0.000
-     - +0.150 (ff, 12.7 ns, after the clock trees)
-     -
-     -
+     - +0.150 (ff, 12.7 ns, after the clock trees); +0.081 (ff, 13.2 ns,
+       routed)
+     - 0 in every route
+     - 0 after 11 iterations (32 minutes)
      -

@@ -44,5 +44,34 @@ then an option that Tcl's ``string compare`` does not have.
      - 50
      - 37
 
-The detailed route, ``make final`` and sign-off had not run when this
-record was written.
+Detailed route and the flow's final database
+--------------------------------------------
+
+The detailed route took 32 minutes: 27,328 violations after the first
+pass, then 11,635, 10,586, 1,738, 263, 110, 66, 24, 21, 21, 21 and 0
+after the eleventh iteration. The diodes in the router's own session:
+478 beside 406 nets, 29 beside the 23 left, and 3 nets over the ratio
+after that (r19: 14).
+
+On the flow's final database with its extraction at ss (the rev A ECO
+stage's start), setup is +0.377 ns at 13.2 ns (r19: +0.049 ns), the worst
+path ``rad_ready`` to ``u_tdm_store/tdm_ready``. At 12.7 ns, read in the
+same way as r19's (:doc:`r19_clock_domains`): WNS and TNS 0, one endpoint
+within 0.3 ns of failing:
+
+::
+
+    0.127 rad_ready (2852,1145) -> u_tdm_store/tdm_ready/D (1944,2103) repeaters 11
+
+(r19: -0.451 ns, six endpoints within 0.3 ns). The CRC's answer and the
+core reset's path to ``beat_bytes[3]`` no longer come within 0.3 ns. The
+one left is a port path from the east edge to the register of the
+``tdm_ready`` output on the north edge, which the flow leaves between its
+logic and its pin (review case R4-6); the pins' edges follow the
+interface plan.
+
+``make final`` (rev A ECO stage and the clean-up round) was running when
+this record was written: its stage began at 13.2 ns with 117 pins over the
+transition limit, one over the load limit and 3 antenna nets; no leaf
+reached 0.21 ns at ss, so the unloading step moved nothing, and the
+port-register step started from 377 registers at 0.510 ns from their mean.
