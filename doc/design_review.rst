@@ -511,8 +511,11 @@ or answered with the report that shows why not.
        reset's path to ``beat_bytes[3]`` lies +0.038 ns from failing. Fixed
        at the cause in placement (``wr_data`` held beside the CRC at global
        placement, run r20: +0.493 ns at 12.7 ns after placement, the CRC's
-       paths no longer among the worst); no RTL change. Run r20's routed
-       figures at 12.7 ns are still to come: open
+       paths no longer among the worst); no RTL change. r20's routed
+       database (the flow's, before the ECO stage) at 12.7 ns: +0.127 ns
+       at ss, only ``rad_ready`` to ``tdm_ready`` within 0.3 ns (the
+       CRC's answer and the core reset no longer); sign-off of r20 at
+       12.7 ns is still to come: open
    * - R4-7
      - Cell area grew from 0.269 mm2 at synthesis to 0.444 mm2 routed (+65%).
      - medium

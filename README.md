@@ -41,9 +41,9 @@ Run r19 went through sign-off on its rev A, which failed on antenna,
 transitions, clock-pin transitions and port skew and passed equivalence,
 gate-level simulation, setup, grid and routing
 ([r19](runs/r19_clock_domains.rst)); its figures stand beside r16's
-below, marked r19. Run r20, with the write stage moved, was building
-when this README was written and gives no figure past the global route
-([r20](runs/r20_write_stage.rst)).
+below, marked r19. Run r20, with the write stage moved, was in its rev A
+ECO stage when this README was written; its figures stop at the flow's
+routed database ([r20](runs/r20_write_stage.rst)).
 Figures marked r13, r12, r11, r08 or r07 come from those runs. Paths
 through the SRAMs and the SRAM power rest on typical-only models, so those
 figures are estimates.
@@ -222,9 +222,11 @@ Open (the design is not signed off, and release 1.0 is not declared):
 - Rev A at 12.7 ns: on r19's routed database the CRC's answer crossed
   the die to `wr_data` through 26 repeaters, -0.451 ns at ss, and the
   core reset's path to `u_fragmenter/beat_bytes[3]` lies +0.038 ns from
-  failing (review case R4-6). Run r20 holds `wr_data` beside the CRC
-  (placement +0.493 ns at 12.7 ns, the CRC's paths no longer among the
-  worst); its route, rev A and sign-off at 12.7 ns are still to come.
+  failing (review case R4-6). Run r20 holds `wr_data` beside the CRC:
+  on its routed database (the flow's, before the ECO stage) setup is
+  +0.127 ns at 12.7 ns at ss and +0.377 ns at 13.2 ns, and only
+  `rad_ready` to `tdm_ready`, a port path between the east and north
+  edges, lies within 0.3 ns; its rev A and sign-off are still to come.
 - Run r17's route did not converge (cured in run r18, see Closed): repair packs the register file
   (50 um bins up to 0.83 of cell area after placement repair and 0.91
   after the global route's repair, against 0.46 after global placement),
