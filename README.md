@@ -282,9 +282,15 @@ Known limits and weaknesses:
   the trunks' non-default rule taken off stopped the same way on a signal
   net. The diodes go in after detailed routing only (448 nets in r13's
   first pass).
-- The rev A ECO stage keeps the clock buffers as built and moves only
-  port registers of `clk` from leaf to leaf; slow clock nets stay for a
-  change to the trees.
+- The rev A ECO stage keeps the clock buffers as built; it moves port
+  registers of `clk` from leaf to leaf, and registers of `clk` and
+  `axil_clk` off leaves whose clock pins reach 0.21 ns at ss, only where
+  another leaf's driver stands within 200 um. Slow clock nets beyond
+  that stay for a change to the trees.
+- An antenna miss on a register's clock pin is left to the diode passes
+  (the clean-up round buffers only signal pins), and in r19 the diodes
+  did not count for the wire at such a pin
+  (`clknet_leaf_103_clk_regs`, 444.5 against 400 on met1).
 - Under overload the class weights hold while a class region takes two
   standard packets, which is true at four classes. The TDM slot latency
   reaches its limit of 5 cycles after `rad_ready` stalls.
@@ -294,10 +300,10 @@ Known limits and weaknesses:
   `axil_clk` edges after it loads the address, so the constraints give
   the path three clk periods (a multicycle path that `make
   check-read-hold` proves on the slave's RTL); the RTL is unchanged.
-- Two cells that r18's rev A ECO stage touched in its setup repair were
-  left cut off from the supply, with a short, an open and DRC markers at
-  them; the stage's own checks (its detailed route clean, no antenna net)
-  did not see it, and the cause is not known.
+- The ECO stage's own checks (its detailed route clean, no antenna net)
+  did not see run r18's two probe cells, whose met5 shapes broke the
+  grid, LVS and DRC; only sign-off did. The rounds now read the flow's
+  dont-use list and stop without it.
 - The registers behind the `s_axis_*` and `rad_*` ports sit behind logic
   (review R3-4); on r07 at 12.7 ns their paths had +0.589 ns and more, on
   r12's rev A database `s_axis_tvalid` to `u_fragmenter/ready` -0.117 ns.
