@@ -70,8 +70,33 @@ one left is a port path from the east edge to the register of the
 logic and its pin (review case R4-6); the pins' edges follow the
 interface plan.
 
-``make final`` (rev A ECO stage and the clean-up round) was running when
-this record was written: its stage began at 13.2 ns with 117 pins over the
-transition limit, one over the load limit and 3 antenna nets; no leaf
-reached 0.21 ns at ss, so the unloading step moved nothing, and the
-port-register step started from 377 registers at 0.510 ns from their mean.
+Rev A ECO stage
+---------------
+
+``make final``'s rev A ECO stage, 36 minutes on twelve threads:
+
+::
+
+    eco: reva before: setup at ss WNS 0.377 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: reva before: hold at ff WNS 0.081 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: reva before: 117 max transition, 1 max capacitance violations
+    eco: reva before: 3 antenna nets
+    eco: reva: clk: 0 leaves at 0.21 ns or more at ss, 0 registers moved off them
+    eco: reva: axil_clk: 0 leaves at 0.21 ns or more at ss, 0 registers moved off them
+    eco: reva: clk pass 1: 377 port registers, mean arrival 5.416 ns at ss, worst 0.510 ns from it
+    eco: reva: clk pass 3: 377 port registers, mean arrival 5.409 ns at ss, worst 0.450 ns from it
+    eco: reva: clk: 38 port registers moved to other leaves
+    eco: reva edited: 32 max transition, 0 max capacitance violations
+    eco: reva: detailed routing pass 1 left 0 violations (928 s)
+    eco: reva: diode pass 1 left 0 routing violations and 3 antenna nets (1262 s)
+    eco: reva: diode pass 2 left 0 routing violations and 2 antenna nets (1616 s)
+    eco: reva: diode pass 3 left 0 routing violations and 0 antenna nets (1990 s)
+    eco: reva touched: 31 added, 16 resized, 2 moved, 1 removed, 50 in all, 0.10% of 50858 instances (fill, tap, decap and diode aside); 15 diodes added
+    eco: reva after: setup at ss WNS 0.381 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: reva after: hold at ff WNS 0.051 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: reva after: 16 max transition, 0 max capacitance violations
+
+No leaf of r20's tree reached 0.21 ns at ss on the extracted wires, so the
+unloading step had nothing to do. The clean-up round that follows repairs
+the 16 pins; it, the GDS and sign-off were still running when this record
+was written.
