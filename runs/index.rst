@@ -373,7 +373,8 @@ markers.
    * - :doc:`r20_write_stage` (running)
      - 4
      - r19's flow with the write stage held beside the CRC at global
-       placement; routed, make final running
+       placement; rev A ECO stage done (0 antenna nets, 16 pins over
+       the transition limit), clean-up round and sign-off running
      - +0.493 (ss, 12.7 ns, placement); +0.054 after the clock trees;
        routed (flow's final database) +0.127 at 12.7 ns and +0.377 at
        13.2 ns (``rad_ready`` to ``tdm_ready``)

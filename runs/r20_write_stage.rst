@@ -97,6 +97,20 @@ Rev A ECO stage
     eco: reva after: 16 max transition, 0 max capacitance violations
 
 No leaf of r20's tree reached 0.21 ns at ss on the extracted wires, so the
-unloading step had nothing to do. The clean-up round that follows repairs
-the 16 pins; it, the GDS and sign-off were still running when this record
-was written.
+unloading step had nothing to do.
+
+Clean-up round
+--------------
+
+The round found no routing violation and no antenna pin, and 16 pins over
+the transition limit on three signal nets and one clock net. It repaired
+the signal nets (one buffer added, one cell resized; the net at wire
+scale 1.0 took no change), and left the clock net as built, as the stage
+does: by its estimate 11 pins stayed over after its edits, most of them
+on that clock net. Its detailed route was clean after its first pass
+(945 s). Its results, the GDS and a whole sign-off run of r20's rev A were
+still running when this record was written, so r20 has no sign-off
+figure yet. Open from this run: a clock net over the transition limit is
+left by both the stage and the round (the stage moves registers between
+leaves but repairs no clock net, since run r12's reroute of clock nets
+moved arrivals after hold repair).

@@ -41,9 +41,12 @@ Run r19 went through sign-off on its rev A, which failed on antenna,
 transitions, clock-pin transitions and port skew and passed equivalence,
 gate-level simulation, setup, grid and routing
 ([r19](runs/r19_clock_domains.rst)); its figures stand beside r16's
-below, marked r19. Run r20, with the write stage moved, was in its rev A
-ECO stage when this README was written; its figures stop at the flow's
-routed database ([r20](runs/r20_write_stage.rst)).
+below, marked r19. Run r20, with the write stage moved, had finished its
+rev A ECO stage (setup +0.381 ns and hold +0.051 ns at 13.2 ns by the
+stage's own extracted timing, 0 antenna nets, 16 pins over the transition
+limit, 50 instances touched) and was in its clean-up round when this
+README was written; it has no sign-off figure yet
+([r20](runs/r20_write_stage.rst)).
 Figures marked r13, r12, r11, r08 or r07 come from those runs. Paths
 through the SRAMs and the SRAM power rest on typical-only models, so those
 figures are estimates.
