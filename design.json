@@ -61,7 +61,9 @@
       "+test=acm +trace",
       "+test=axil",
       "+test=reset_core",
-      "+test=reset_axil"
+      "+test=reset_axil",
+      "+test=weight_zero",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,6 +13,7 @@ module frm_acm_ctrl (
     input  logic [3:0]  bound_profile,
 
     output logic [3:0]  next_profile,
+    output logic [3:0]  status_next_profile,
     output logic [3:0]  active_profile,
     output logic [15:0] frame_number,
     output logic [15:0] last_frame
@@ -23,6 +24,7 @@ module frm_acm_ctrl (
     logic        request_committed;
     logic        header_sent;
     logic [15:0] frame_number_plus_one;
+    logic [3:0]  next_profile_delayed;
 
     // Register the request pins
     always_ff @(posedge clk) begin
@@ -67,6 +69,21 @@ module frm_acm_ctrl (
                 last_frame <= frame_number;
                 active_profile <= bound_profile;
             end
+        end
+    end
+
+    // Delay the next profile for STATUS
+    // A committed request binds the headers not transferred by the end of the cycle after
+    // next_profile loads, so the new profile belongs to that cycle, as a header transferred
+    // in it does. last_frame and active_profile take such a header two cycles later, and so
+    // does this copy, so that every field of STATUS describes one cycle.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            next_profile_delayed <= 4'd0;
+            status_next_profile <= 4'd0;
+        end else begin
+            next_profile_delayed <= next_profile;
+            status_next_profile <= next_profile_delayed;
         end
     end
 

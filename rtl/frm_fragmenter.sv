@@ -33,6 +33,9 @@ module frm_fragmenter #(
     input  logic [NUM_CLASSES-1:0][4:0]   desc_free,
     input  logic [NUM_CLASSES-1:0]        backlogged,
 
+    // Scheduler
+    output logic [NUM_CLASSES-1:0]        drain,
+
     // Counter events
     output logic [NUM_CLASSES-1:0]        cnt_pkt,
     output logic [NUM_CLASSES-1:0][3:0]   cnt_bytes,
@@ -101,6 +104,7 @@ module frm_fragmenter #(
     logic [4:0]                   pin_count_next;
     logic                         ready;
     logic                         ready_next;
+    logic                         packet_room_short;
     logic [63:0]                  keep_mask;
     logic [3:0]                   in_bytes;
     logic [5:0]                   fragment_beats;
@@ -247,6 +251,23 @@ module frm_fragmenter #(
             ready <= 1'b0;
         end else begin
             ready <= ready_next;
+        end
+    end
+
+    // Ask the scheduler to drain a class of weight 0 that an entering packet waits on
+    // The scheduler never serves a class of weight 0 on its own, so its region and queue
+    // would stay full, and the packet with every packet behind it at the pins would wait
+    // for good. The flag is set whenever the class lacks room inside an accepted packet;
+    // a cycle of it more than needed only serves the class one fragment early.
+    assign packet_room_short = !(|(beat_room & packet_class_select)
+                                 && (!fragment_boundary || |(fragment_room & packet_class_select)));
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            drain <= '0;
+        end else begin
+            drain <= packet_class_select & weight_zero
+                     & {NUM_CLASSES{accepting && pin_open && !decide && packet_room_short}};
         end
     end
 

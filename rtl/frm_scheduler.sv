@@ -13,6 +13,9 @@ module frm_scheduler #(
     // Weights of the active profile
     input  logic [NUM_CLASSES-1:0][9:0]   weight,
 
+    // Classes of weight 0 that hold up an entering packet
+    input  logic [NUM_CLASSES-1:0]        drain,
+
     // Grant to the fetch stage
     input  logic                          grant_req,
     output logic                          grant_valid,
@@ -21,6 +24,14 @@ module frm_scheduler #(
 
     // Deficits stay below 1,090 (a cost under 67 plus a weight up to 1,023), since weights
     // are added only while every waiting class is short of its cost.
+    // A class of weight 0 gains no deficit, so a packet that entered it before its weight
+    // fell to 0 could wait for room for good, and hold up the packet ingress of every class.
+    // While the fragmenter waits for room in such a class, the class adds the cost of the
+    // longest fragment in place of its weight, so it is served once in each round until the
+    // packet has entered.
+    localparam logic [9:0] DRAIN_QUANTUM = 10'd67;
+
+    logic [NUM_CLASSES-1:0][9:0]  quantum;
     logic [NUM_CLASSES-1:0][10:0] deficit;
     logic [NUM_CLASSES-1:0][10:0] remainder;
     logic [NUM_CLASSES-1:0][10:0] replenished;
@@ -41,7 +52,8 @@ module frm_scheduler #(
     // not wait for the borrow of the full subtraction.
     for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_class
         assign remainder[c] = deficit[c] - {4'd0, head_cost[c]};
-        assign replenished[c] = deficit[c] + {1'b0, weight[c]};
+        assign quantum[c] = drain[c] ? DRAIN_QUANTUM : weight[c];
+        assign replenished[c] = deficit[c] + {1'b0, quantum[c]};
         assign eligible[c] = head_valid[c] && (deficit[c][10:7] != 4'd0 || deficit[c][6:0] >= head_cost[c]);
     end
 

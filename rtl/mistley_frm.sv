@@ -78,6 +78,7 @@ module mistley_frm #(
     logic [13:0]                 frame_words;
     logic [NUM_CLASSES-1:0][9:0] weight;
     logic [3:0]                  next_profile;
+    logic [3:0]                  status_next_profile;
     logic [3:0]                  active_profile;
     logic [15:0]                 frame_number;
     logic [15:0]                 last_frame;
@@ -95,6 +96,7 @@ module mistley_frm #(
     logic [NUM_CLASSES-1:0][9:0]   free_beats;
     logic [NUM_CLASSES-1:0][4:0]   desc_free;
     logic [NUM_CLASSES-1:0]        backlogged;
+    logic [NUM_CLASSES-1:0]        drain;
 
     // Scheduler
     logic [NUM_CLASSES-1:0]        head_valid;
@@ -216,7 +218,7 @@ module mistley_frm #(
         .wr_err         (reg_wr_err),
         .rd_pulse       (reg_rd_pulse),
         .active_profile (active_profile),
-        .next_profile   (next_profile),
+        .next_profile   (status_next_profile),
         .last_frame     (last_frame),
         .frame_profile  (active_profile),
         .pkt_en         (pkt_en),
@@ -270,6 +272,7 @@ module mistley_frm #(
         .free_beats        (free_beats),
         .desc_free         (desc_free),
         .backlogged        (backlogged),
+        .drain             (drain),
         .cnt_pkt           (cnt_pkt),
         .cnt_bytes         (cnt_bytes),
         .cnt_drop          (cnt_drop)
@@ -331,6 +334,7 @@ module mistley_frm #(
         .head_valid  (head_valid),
         .head_cost   (head_cost),
         .weight      (weight),
+        .drain       (drain),
         .grant_req   (grant_req),
         .grant_valid (grant_valid),
         .grant_class (grant_class)
@@ -388,18 +392,19 @@ module mistley_frm #(
     );
 
     frm_acm_ctrl u_acm_ctrl (
-        .clk             (clk),
-        .rst             (rst),
-        .acm_req         (acm_req),
-        .acm_req_profile (acm_req_profile),
-        .acm_ack         (acm_ack),
-        .acm_ack_frame   (acm_ack_frame),
-        .sof_xfer        (sof_xfer),
-        .bound_profile   (bound_profile),
-        .next_profile    (next_profile),
-        .active_profile  (active_profile),
-        .frame_number    (frame_number),
-        .last_frame      (last_frame)
+        .clk                 (clk),
+        .rst                 (rst),
+        .acm_req             (acm_req),
+        .acm_req_profile     (acm_req_profile),
+        .acm_ack             (acm_ack),
+        .acm_ack_frame       (acm_ack_frame),
+        .sof_xfer            (sof_xfer),
+        .bound_profile       (bound_profile),
+        .next_profile        (next_profile),
+        .status_next_profile (status_next_profile),
+        .active_profile      (active_profile),
+        .frame_number        (frame_number),
+        .last_frame          (last_frame)
     );
 
     frm_egress u_egress (

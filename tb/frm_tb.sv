@@ -373,6 +373,11 @@ module frm_tb;
   int order_costs [$];
   int last_fragment_class = 0;
 
+  // Profiles of the headers and the acknowledges, for STATUS reads
+  bit [3:0] header_profile_of [int unsigned];
+  int unsigned ack_frame_list [$];
+  bit [3:0] ack_profile_list [$];
+
   // Last handshake edges
   int unsigned last_aw_edge = 0;
   int unsigned last_w_edge = 0;
@@ -853,6 +858,7 @@ module frm_tb;
     if (!egress_started) first_header = cycle;
     profile = int'(data[19:16]);
     frame_profile = data[19:16];
+    header_profile_of[int'(data[15:0])] = data[19:16];
     frame_length = shadow_frame_words[profile];
     frame_length_alternative = (cycle <= frame_words_settle[profile]) ? old_frame_words[profile] : frame_length;
     frame_index = 1;
@@ -957,6 +963,8 @@ module frm_tb;
         item = ack_expected.pop_front();
         if (acm_ack_frame != 16'(frame_number_next)) fail($sformatf("acm_ack_frame is %0d, expected %0d", acm_ack_frame, 16'(frame_number_next)));
         acked_profile = item.profile;
+        ack_frame_list.push_back(int'(acm_ack_frame));
+        ack_profile_list.push_back(item.profile);
         acm_acks++;
         if (trace) $display("ACK %04h %1h", acm_ack_frame, item.profile);
       end
@@ -2559,6 +2567,146 @@ module frm_tb;
 
   // Run selection
 
+  // Weight 0 and the packet ingress
+
+  // Send a 9,000-byte packet of class 3 with ten 64-byte packets of class 0 behind it, and
+  // wait until the packet ingress has taken them all
+  task automatic send_jumbo_behind(output int unsigned jumbo, output int unsigned shorts [$], input int unsigned profile_beat,
+                                   input int profile, input int unsigned limit);
+    int unsigned start;
+    bit requested;
+    jumbo = queue_packet(3, 9000, MUST_DELIVER);
+    shorts.delete();
+    for (int i = 0; i < 10; i++) shorts.push_back(queue_packet(0, 64, MUST_DELIVER));
+    start = cycle;
+    requested = 1'b0;
+    while (send_queue.size() > 0 || send_active) begin
+      @(tick);
+      if (!requested && profile_beat > 0 && send_active && send_packet.id == jumbo && send_beat >= int'(profile_beat)) begin
+        request_profile(profile);
+        requested = 1'b1;
+        note($sformatf("profile %0d requested at beat %0d of the class 3 packet", profile, send_beat));
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("packet ingress stopped: %0d packets of class 0 not taken, the class 3 packet %0s at beat %0d",
+                       send_queue.size(), (send_active && send_packet.id == jumbo) ? "held" : "taken", send_beat));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_weight_zero();
+    int frame_words [16];
+    int unsigned jumbo;
+    int unsigned shorts [$];
+    frame_words = '{default: 0};
+    frame_words[0] = 2000;
+    frame_words[1] = 300;
+    watchdog_cycles = 400000;
+    start_up(frame_words);
+    radio_mode = RADIO_HIGH;
+
+    // Weight 0 at the packet's first beat, by a register write
+    note("class 3 of weight 0 at the first beat of a 9,000-byte packet");
+    reg_write(weight_addr(0, 3), 0);
+    wait_cycles(100);
+    send_jumbo_behind(jumbo, shorts, 0, 0, 30000);
+    wait_quiet(8000);
+    foreach (shorts[i]) if (!delivered_cycle_of.exists(shorts[i])) fail($sformatf("class 0 packet %0d not delivered", i));
+    if (!(receive_active[3] && receive_length[3] > 0)) fail("no fragment of the class 3 packet left while it held the ingress");
+    if (delivered_cycle_of.exists(jumbo)) fail("the class 3 packet of weight 0 was sent whole, its tail should wait for weight");
+    reg_write(weight_addr(0, 3), WEIGHT_RESET);
+    wait_quiet(8000);
+    if (!delivered_cycle_of.exists(jumbo)) fail("the class 3 packet was not delivered once its class had weight again");
+    check_counters();
+
+    // Weight 0 from a capacity change while the packet enters
+    note("class 3 of weight 0 in profile 1, selected while a 9,000-byte packet enters");
+    reg_write(frame_words_addr(0), 300);
+    reg_write(weight_addr(1, 3), 0);
+    wait_frames(2, 6000);
+    radio_mode = RADIO_RANDOM;
+    radio_percent = 30;
+    send_jumbo_behind(jumbo, shorts, 226, 1, 150000);
+    if (frame_profile != 4'h1) fail($sformatf("profile %0d active after the ingress, expected 1", frame_profile));
+    wait_quiet(60000);
+    foreach (shorts[i]) if (!delivered_cycle_of.exists(shorts[i])) fail($sformatf("class 0 packet %0d not delivered", i));
+    if (frame_profile != 4'h1) fail($sformatf("profile %0d active after the class 0 packets, expected 1", frame_profile));
+    request_profile(0);
+    radio_mode = RADIO_HIGH;
+    wait_quiet(60000);
+    if (!delivered_cycle_of.exists(jumbo)) fail("the class 3 packet was not delivered once profile 0 was active again");
+    check_counters();
+  endtask
+
+  // STATUS around header transfers and acknowledges
+
+  // Every field of a STATUS word must describe one cycle: the active profile is the one that
+  // the last header carried, and the next profile is the one acknowledged for the header after
+  // it, as it stood before or after an acknowledge that fell between the two headers
+  function automatic void check_status_word(bit [31:0] data);
+    int unsigned last;
+    bit [3:0] in_force;
+    bit allowed;
+    last = int'(data[31:16]);
+    if (!header_profile_of.exists(last)) begin
+      fail($sformatf("STATUS %08h names header %0d, which has not left", data, last));
+      return;
+    end
+    if (data[3:0] != header_profile_of[last]) begin
+      fail($sformatf("STATUS %08h gives active profile %0d, header %0d carried %0d", data, data[3:0], last, header_profile_of[last]));
+    end
+    in_force = 4'h0;
+    foreach (ack_frame_list[i]) if (ack_frame_list[i] <= last) in_force = ack_profile_list[i];
+    allowed = (data[7:4] == in_force);
+    foreach (ack_frame_list[i]) if (ack_frame_list[i] == last + 1 && ack_profile_list[i] == data[7:4]) allowed = 1'b1;
+    if (!allowed) begin
+      fail($sformatf("STATUS %08h gives next profile %0d after header %0d, which carried %0d; no acknowledge between headers %0d and %0d named it",
+                     data, data[7:4], last, header_profile_of[last], last, last + 1));
+    end
+    if (data[15:8] != 8'h0) fail($sformatf("STATUS %08h has bits 15:8 set", data));
+  endfunction
+
+  task automatic test_status();
+    int frame_words [16];
+    bit [31:0] data;
+    int profile;
+    int unsigned reads;
+    frame_words = '{default: 0};
+    frame_words[0] = 300;
+    frame_words[1] = 300;
+    watchdog_cycles = 120000;
+    start_up(frame_words);
+    radio_mode = RADIO_HIGH;
+    wait_frames(2, 3000);
+
+    // Sweep the request across the header transfer and the read across both
+    note("STATUS reads around a header transfer and an acknowledge");
+    profile = 0;
+    reads = 0;
+    for (int request_delay = 6; request_delay <= 13; request_delay++) begin
+      for (int read_delay = 0; read_delay < 16; read_delay++) begin
+        profile = 1 - profile;
+        wait_words_left(12, 3000);
+        fork
+          begin
+            wait_cycles(request_delay);
+            request_profile(profile);
+          end
+          begin
+            wait_cycles(read_delay);
+            reg_read(ADDR_STATUS, data);
+            check_status_word(data);
+            reads++;
+          end
+        join
+        wait_frames(1, 3000);
+      end
+    end
+    note($sformatf("%0d STATUS reads checked", reads));
+    check_status();
+  endtask
+
   task automatic finish_run();
     if (profile_misses > 1) note($sformatf("rad_profile differed from the profile of its frame on %0d words", profile_misses));
     $display("FIGURE cycles %0d", cycle);
@@ -2571,7 +2719,7 @@ module frm_tb;
     @(tick);
     note($sformatf("NUM_CLASSES %0d, period %0.2f ns", NUM_CLASSES, period_ns));
     if (trace) $display("CFG NUM_CLASSES %0d", NUM_CLASSES);
-    if (!(test_name inside {"workload", "backpressure", "packets", "tdm", "acm", "axil", "reset_core", "reset_axil"})) begin
+    if (!(test_name inside {"workload", "backpressure", "packets", "tdm", "acm", "axil", "reset_core", "reset_axil", "weight_zero", "status"})) begin
       fail($sformatf("unknown test %0s", test_name));
       finish_run();
     end
@@ -2638,6 +2786,22 @@ module frm_tb;
     @(tick);
     if (test_name == "reset_axil") begin
       test_reset_axil();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(tick);
+    if (test_name == "weight_zero") begin
+      test_weight_zero();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(tick);
+    if (test_name == "status") begin
+      test_status();
       finish_run();
     end
   end
