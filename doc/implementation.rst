@@ -443,10 +443,12 @@ edge, which holds the capture registers and the bank multiplexer, and cover
 every write channel and the channel mouths. They bind global placement only,
 so repair and clock buffers can still be placed there. Without them the
 placer fills the read channels with the counters and the queue manager, and
-global routing overflows (run r05). The gap between the columns beside each
-row takes a hard blockage instead, because repair put over 100 buffers of
-the nets that cross the array into the gap beside row 2, and global routing
-could not clear the wires that came down into it (run r06).
+global routing overflows (run r05). The 60 um gap between the columns
+beside each row holds no cells at all: the halo of 30 um that the standard
+cell rows keep on each side of a macro (``MACRO_ROWS_HALO_X``) leaves no row
+in it. It is kept empty because repair put over 100 buffers of the nets that
+cross the array into the gap beside row 2, and global routing could not clear
+the wires that came down into it (run r06).
 
 Placement repair and the global route's repair passes add buffers and size
 cells up where the register file's fan-out trees stand, and legalization

@@ -276,7 +276,7 @@ a core reset.
      - ``0x00000000``
      - bits 3:0 active profile (of the last header transferred), bits 7:4
        profile that the next header will carry, bits 31:16 number of the last header
-       transferred
+       transferred; the three fields describe one and the same cycle
    * - ``0x010``
      - ``TDM_UNDERRUNS``
      - RO
@@ -332,6 +332,16 @@ Where requests meet
      - outcome
    * - a write and a read pending in the same cycle
      - the write is applied first, and the read returns the written value
+   * - a write and its write response
+     - the write takes effect before its write response is given, one
+       ``clk`` cycle before ``s_axil_bvalid`` rises
+   * - a transfer at a port and the counter that counts it
+     - a packet, byte or drop counter counts its event at most 4 cycles
+       after the transfer that causes it (a first beat held by rule 4: 3
+       cycles after the decision); a fragment counter and
+       ``TDM_UNDERRUNS`` have counted by the cycle before the header word
+       concerned transfers; ``TDM_SLIPS`` and ``TDM_ERRORS`` count 3 cycles
+       after the word is written
    * - a counter increment in the cycle of a low-word read
      - the read returns the value before the increment, and the snapshot
        matches it
@@ -360,6 +370,12 @@ Where requests meet
        is 0, otherwise held until the room is there
    * - a beat of an accepted packet meeting a full class region
      - ``s_axis_tready`` falls until a beat of room frees up
+   * - a beat of an accepted packet meeting a full region or descriptor
+       queue of a class whose weight is 0, at the first beat or since
+     - ``s_axis_tready`` falls; the class is served once in each round, as
+       if its weight were 67, until the packet's last beat is written, so the
+       packet enters whole and the ingress of the other classes goes on; its
+       tail leaves when the class has weight again
 
 Reset behaviour at the ports
 ----------------------------
@@ -369,7 +385,8 @@ While the core is in reset, ``s_axis_tready``, ``tdm_ready``, ``rad_valid`` and
 ``s_axil_arready`` are low. While the AXI4-Lite domain is in reset, its outputs
 are low. A reset reaches a domain two of its clock cycles after the reset pin
 falls and leaves it two cycles after the pin rises. In the first cycle after
-that, every port works normally.
+that, every port works normally. ``rad_valid`` first rises five cycles later,
+with the header of frame 0.
 
 Integration
 -----------

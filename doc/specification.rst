@@ -147,12 +147,18 @@ At a packet's first beat the block decides, in this order:
 
 #. ``CONTROL.PKT_EN`` is 0: the packet is dropped.
 #. The class region has at least 192 free beats and the class's descriptor
-   queue at least 6 free entries, which is room for a standard 1,518-byte
-   packet: the packet is accepted.
+   queue (16 entries, one per fragment) at least 6 free entries, which is
+   room for a standard 1,518-byte packet: the packet is accepted.
 #. Another class has a fragment waiting, or the class's weight in the active
    profile is 0: the packet is dropped.
-#. Otherwise ``s_axis_tready`` stays low and the decision is taken again in
-   the next cycle.
+#. Otherwise the first beat waits inside the block with ``s_axis_tready``
+   low, and the decision, with ``CLASS_MAP`` and ``PKT_EN`` as they are then,
+   is taken again in the next cycle.
+
+The free counts of rule 2 miss up to 1 beat and 1 descriptor entry written in
+the last cycles, and count as free up to 11 beats, and the entries of up to 7
+fragments, that are fetched but have not yet left at ``rad_data``; a decision
+within that many beats or entries of the bound may go either way.
 
 A dropped packet is taken in whole, beat by beat with ``s_axis_tready`` high,
 and counted once in its class's drop counter. Rule 3 keeps one full class from
@@ -164,7 +170,11 @@ idle, from losing any.
 Inside an accepted packet, ``s_axis_tready`` is low while the class region
 lacks room for the next beat, or at a fragment boundary while its descriptor
 queue is full. A jumbo packet of 9,000 bytes therefore passes the region
-while its head leaves on the radio. The packet is never cut. After the last
+while its head leaves on the radio. The packet is never cut. This holds in a
+class of weight 0 too, whether the weight was 0 at the first beat or fell to
+0 by a ``WEIGHT`` write or a capacity change while the packet enters: while
+the packet waits for room, the scheduler serves the class (see Class
+scheduler), so the packet enters whole and the packets behind it follow. After the last
 beat ``s_axis_tready`` may be low for up to two cycles while the trailer is
 written.
 
@@ -191,15 +201,22 @@ In each cycle in which the fetch stage asks for a fragment:
 - a class with nothing waiting has its deficit cleared.
 
 Over time, classes that stay backlogged share the fragment area in the ratio
-of their weights. A class of weight 0 is never served.
+of their weights. A class of weight 0 gains no deficit, so it is served only
+while the deficit that it held before lasts, and while a packet that entered
+it waits for room in it: then the class adds 67 words, the cost of the
+longest fragment, in place of its weight, and is served once in each round
+until the packet's last beat is written. The fragments that are then still
+queued, the packet's tail among them, wait until the class has weight again,
+and leave whole with their FCS.
 
 Under overload, a class stays backlogged only while its region can hold the
 next packet before the last one has left. A region takes two standard packets
 at five classes or fewer. At six classes and more, a class that carries
 1,500-byte packets alone empties between packets, the other classes take its
 share in the meantime, and the shares drift toward equal (1.0 instead of 3.0
-at eight classes, for weights 3:1). Shorter packets keep the weights at every
-class count.
+at eight classes, for weights 3:1). At six classes and more, shorter packets
+drift too once the weights are large against what a region holds beyond the
+192 beats kept free (64 beats at eight classes).
 
 Weights take effect at once when written. ``FRAME_WORDS`` of a profile takes
 effect at the next frame that is bound to that profile.
@@ -300,12 +317,14 @@ Each class has four 48-bit counters, cleared by a core reset and wrapping at
      - kept bytes of accepted packets, beat by beat
    * - drops
      - dropped packets, at their first beat, and the tail of a packet
-       discarded after a core reset (one count)
+       discarded after a core reset (one count, in the class of the first
+       discarded beat)
    * - fragments
      - fragments sent, when their header word leaves the frame builder
 
 The TDM counters ``TDM_UNDERRUNS``, ``TDM_SLIPS`` and ``TDM_ERRORS`` are 32
-bits wide and wrap.
+bits wide and wrap. ``TDM_SLIPS`` and ``TDM_ERRORS`` count a word when it is
+written, which can wait while ``tdm_ready`` is low.
 
 Clocks
 ------

@@ -7,6 +7,28 @@ sign-off runs on the RTL, on the netlists and on mutants. The Python reference
 model checks a traced bench run word by word. Short checks of the project cover
 what the ``signoff`` command does not measure.
 
+Bench tests
+-----------
+
+The bench runs ten tests, one per run, each named by ``+test=``:
+``workload`` (saturated classes, the egress figure and the power window),
+``backpressure`` (``rad_ready`` patterns and capacity changes), ``packets``
+(jumbo packets, the first-beat rules and the class shares), ``tdm``,
+``acm`` (requests around and inside frames, traced for the reference model),
+``axil``, ``reset_core``, ``reset_axil``, ``weight_zero`` and ``status``.
+``weight_zero`` sends a 9,000-byte packet of class 3 with ten 64-byte
+packets of class 0 behind it, once with the class's weight written to 0
+before the packet and once with a capacity change to a profile that gives
+the class weight 0 while the packet enters (``rad_ready`` high in 30% of
+cycles at random), and checks that the ingress takes every packet and that
+the class 3 packet is delivered whole once its class has weight again.
+``status`` sweeps a capacity request and a ``STATUS`` read across 128
+header transfers and checks that each word describes one cycle: the active
+profile is the one the last header carried, and the next profile is the one
+acknowledged for the header after it. Both fail on the RTL before commit
+``2c9f8c3`` (the ingress stopped at beat 511 and at beat 542 of the large
+packet; ``STATUS`` gave ``0x007a0001`` and ``0x007c0010``).
+
 Own checks
 ----------
 

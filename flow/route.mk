@@ -13,9 +13,11 @@ export SKIP_ANTENNA_REPAIR = 1
 export MISTLEY_DECAP_PF = 500
 
 # Give the double-width clock rule only to trunks of this span or more. At
-# 200 um run r10's rebuilt trees gave 216 trunks the rule (110 in r08), and
-# the first global route still overflowed after 30 minutes; 400 um leaves
-# about as many as r08 had.
+# 200 um the trees of run r08, which the flow builds again, give 110 trunks
+# the rule, and r08's global route converged with them. Run r10's rebuilt
+# trees gave 216 trunks at 200 um and 133 at 400 um, and the first global
+# route overflowed at either threshold after 30 minutes, so the trees went
+# back to r08's and the threshold back to 200 um.
 export MISTLEY_TRUNK_SPAN_UM = 200
 
 # Passes of transition and load repair on fresh global routes, and their

@@ -370,11 +370,12 @@ markers.
      - 0 in every route
      - 0 after 9 iterations (53 minutes); 0 after the ECO stage
      - 0.500 (cells)
-   * - :doc:`r20_write_stage` (running)
+   * - :doc:`r20_write_stage`
      - 4
      - r19's flow with the write stage held beside the CRC at global
        placement; rev A ECO stage done (0 antenna nets, 16 pins over
-       the transition limit), clean-up round and sign-off running
+       the transition limit); the clean-up round's GDS and sign-off were
+       lost with the machine
      - +0.493 (ss, 12.7 ns, placement); +0.054 after the clock trees;
        routed (flow's final database) +0.127 at 12.7 ns and +0.377 at
        13.2 ns (``rad_ready`` to ``tdm_ready``)
@@ -383,4 +384,14 @@ markers.
        routed)
      - 0 in every route
      - 0 after 11 iterations (32 minutes)
+     -
+   * - :doc:`r21_weight_zero_rebuild` (running)
+     - 4
+     - rev A of the RTL of commit ``2c9f8c3`` (weight-0 ingress, STATUS),
+       from synthesis, with the flow of the same commit
+     -
+     -
+     -
+     -
+     -
      -

@@ -110,7 +110,9 @@ does: by its estimate 11 pins stayed over after its edits, most of them
 on that clock net. Its detailed route was clean after its first pass
 (945 s). Its results, the GDS and a whole sign-off run of r20's rev A were
 still running when this record was written, so r20 has no sign-off
-figure yet. Open from this run: a clock net over the transition limit is
+figure yet. The machine was replaced before they finished, and the
+build folder went with it: r20 has no GDS and no sign-off figure. Its
+RTL is also not the current one (see run r21). Open from this run: a clock net over the transition limit is
 left by both the stage and the round (the stage moves registers between
 leaves but repairs no clock net, since run r12's reroute of clock nets
 moved arrivals after hold repair).

@@ -20,6 +20,13 @@ its global route [runs/congestion.png](runs/congestion.png).
 
 ## Targets and results
 
+The RTL changed at commit `2c9f8c3`: a class of weight 0 no longer holds
+up the packet ingress, and every field of `STATUS` describes one cycle.
+Every layout and sign-off figure in this section is of the RTL before
+that commit (frozen at `64799ad`), and no rev A of the current RTL is
+signed off. Run r21 builds rev A again from synthesis with the current
+files ([r21](runs/r21_weight_zero_rebuild.rst)).
+
 The sign-off figures come from run r16, built by `make route` and
 `make final` from an empty build folder with the RTL frozen at commit
 `64799ad`: the flow and the rev A ECO stage from the files of commit
@@ -70,7 +77,11 @@ figures are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit `64799ad`. The synthesized netlist holds 40,842
+The RTL was frozen at commit `64799ad`, and changed once since, at commit
+`2c9f8c3`, for two defects at the ports found by directed tests (the
+ingress stop behind a class of weight 0, and `STATUS` fields from
+different cycles); rev A is built again from synthesis for it. At
+`64799ad` the synthesized netlist held 40,842
 cells and 0.262 mm2 of standard cells, which with the 2.664 mm2 of SRAM at 48%
 utilization and 4:3 gives a core of 2,850.6 x 2,135.2 um and a die of
 2,871.1 x 2,158.3 um. The four packet-buffer rows and five channels fill the
@@ -86,8 +97,9 @@ Closed:
 - Specification, interface and four review rounds (`doc/`), with their fixes.
 - Murphi models of the capacity-change handshake (`make model`), the Python
   reference model and its trace check.
-- RTL of every unit at full size, frozen; the self-checking testbench in eight
-  runs; coverage and mutants in CI.
+- RTL of every unit at full size; the self-checking testbench in ten
+  runs (`weight_zero` and `status` added with the RTL change of `2c9f8c3`,
+  each seen to fail on the RTL before it); coverage and mutants in CI.
 - The flow's routed timing agrees with sign-off: on r07's database the 20
   worst setup endpoints at ss match within 1 ps (the flow had read no wire
   back; [record](runs/r07_timing_correlation.rst)). On r13's rev A at
@@ -295,7 +307,10 @@ Known limits and weaknesses:
   did not count for the wire at such a pin
   (`clknet_leaf_103_clk_regs`, 444.5 against 400 on met1).
 - Under overload the class weights hold while a class region takes two
-  standard packets, which is true at four classes. The TDM slot latency
+  standard packets, which is true at four classes. At six classes and more,
+  shorter packets drift too once the weights are large against the 64 beats
+  that a region holds beyond the 192 kept free at eight classes. The
+  project's bench runs at four classes and does not measure this. The TDM slot latency
   reaches its limit of 5 cycles after `rad_ready` stalls.
 - A register read crosses the die twice (review R3-1); on r07 at 12.7 ns
   it had +1.156 ns, and on r18, with the register file at the east edge,
