@@ -145,10 +145,17 @@ progress "$round: $diodes_placed diodes beside gate pins over the antenna ratio"
 # u_fragmenter/wire652/A (buf_2) stayed at 444.48 against 400 through the
 # diodes of the flow's session and of four diode passes here. This comes
 # after the timing edits, as the diodes above do: a resized cell before
-# them stops the repair with EST-0104.
+# them stops the repair with EST-0104. Clock buffers are kept as built
+# (marked dont-touch above), and only their diode stands: run r21's stage
+# stopped on ODB-0368 at the swap of axil_clk_delay_117446.
 set upsized 0
+set kept_clock 0
 foreach iterm $gate_pins {
     set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+        incr kept_clock
+        continue
+    }
     if {![regexp {^(sky130_fd_sc_hd__(?:clk)?buf_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
         continue
     }
@@ -157,4 +164,4 @@ foreach iterm $gate_pins {
         incr upsized
     }
 }
-progress "$round: $upsized buffers over the antenna ratio at their input upsized"
+progress "$round: $upsized buffers over the antenna ratio at their input upsized, $kept_clock clock cells kept"
