@@ -241,10 +241,13 @@ proc repair_nets {nets margin} {
 
 # Repair transitions and capacitance with each net's wire resistance and
 # capacitance per unit length scaled by its ratio of extracted to estimated
-# wire capacitance at ss (steps of 0.5, from 1 to 5). The violating nets'
+# wire capacitance at ss (steps of 0.5, from 1 to 8). The violating nets'
 # routes run far longer than the placement estimate that repair uses (run
 # r13: 3 to 5 times on most of them, 1.2 times at the design's median), so
-# repair resized their drivers and split few of them.
+# repair resized their drivers and split few of them. Run r21's clean-up
+# round found two nets at 6.6 and 5.1 times, which a cap of 5 repaired
+# short: sign-off then read 19 pins over the limit, the worst five (up to
+# 0.608 ns) on one of them, net8835 behind a buf_16.
 proc wire_cap_ff {name} {
     return [expr {[[get_nets $name] wire_capacitance [sta::cmd_scene] max] * 1e15}]
 }
@@ -266,7 +269,7 @@ proc repair_nets_scaled {nets margin} {
         est::estimate_parasitic_net [sta::find_net $name]
         set estimated [wire_cap_ff $name]
         set ratio [expr {$estimated > 0 ? $extracted / $estimated : 1.0}]
-        set factor [expr {min(5.0, max(1.0, round(2.0 * $ratio) / 2.0))}]
+        set factor [expr {min(8.0, max(1.0, round(2.0 * $ratio) / 2.0))}]
         dict lappend groups $factor $name
         progress [format "%s: %s wire %.1f fF extracted, %.1f fF estimated, scale %.1f" \
             $::round $name $extracted $estimated $factor]
@@ -312,6 +315,7 @@ proc pull_port_buffers {reach_um} {
         # they serve
         set buffers {}
         set loads {}
+        set diodes {}
         set nets [list $net]
         for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
             set next {}
@@ -322,6 +326,14 @@ proc pull_port_buffers {reach_um} {
                     }
                     set inst [$iterm getInst]
                     set output [$inst getFirstOutput]
+                    # A diode that the router put beside a far buffer's
+                    # input goes with that buffer (run r21: rst_n's buffer
+                    # stayed 366 um from its pin, since its diode counted
+                    # as a far load)
+                    if {[string match *__diode_* [[$inst getMaster] getName]]} {
+                        lappend diodes [list $inst $each]
+                        continue
+                    }
                     if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]
                         && $output ne "NULL" && [$output getNet] ne "NULL"} {
                         lappend buffers $inst
@@ -378,6 +390,23 @@ proc pull_port_buffers {reach_um} {
             progress [format "%s: %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, a buffer of %s" $::round [$inst getName] \
                 [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
                 [$bterm getName]]
+        }
+        # Each diode beside the buffer whose input shares its net
+        foreach pair $diodes {
+            lassign $pair diode diode_net
+            foreach iterm [$diode_net getITerms] {
+                set inst [$iterm getInst]
+                if {[lsearch -exact $buffers $inst] >= 0 && [$iterm isInputSignal]} {
+                    lassign [$diode getLocation] old_x old_y
+                    lassign [$inst getLocation] x y
+                    $diode setLocation $x $y
+                    lappend moved [$diode getName]
+                    progress [format "%s: %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, a diode of %s" $::round [$diode getName] \
+                        [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                        [$bterm getName]]
+                    break
+                }
+            }
         }
     }
     # Estimate the moved cells' nets from their new places, in place of
