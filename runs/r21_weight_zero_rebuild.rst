@@ -44,4 +44,83 @@ listed here.
 Flow
 ----
 
-Running when this record was written.
+Every stage ran from an empty build folder on twelve threads (``make
+final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - synthesis to placement
+     - placement: setup +0.841 ns at ss and hold +0.027 ns at ff, 12.7 ns
+       (r20: +0.493 ns)
+   * - clock trees
+     - +0.569 ns at ss, hold +0.150 ns at ff (12.7 ns); 55 port registers
+       of ``clk`` moved to other leaves, worst 0.331 ns from their mean
+       arrival by the placement estimate
+   * - global route
+     - 0 overflow; its repair passes left 13 pins over the transition
+       limit by their estimate (42 and 2 before the two passes); 17 minutes
+   * - detailed route
+     - 0 violations after 10 iterations, then the antenna diodes in the
+       router's session (8 nets still over the ratio); 28 minutes
+   * - flow's final database
+     - setup +0.522 ns at ss at 13.2 ns, hold +0.072 ns at ff; 130 pins
+       over the transition limit, 8 antenna nets
+
+First rev A ECO stage
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage stopped on ODB-0368 after its timing edits: the antenna step
+swapped the master of ``axil_clk_delay_117446``, a clock cell that the round
+had marked dont-touch, whose input was over the ratio. The step now keeps
+dont-touch cells (commit ``07586f9``, below as the second stage).
+
+Second rev A ECO stage and clean-up round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+    eco: reva before: setup at ss WNS 0.522 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: reva before: hold at ff WNS 0.072 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: reva before: 21 signal nets and 0 clock nets over the transition or capacitance limit
+    eco: reva: clk pass 3: 377 port registers, mean arrival 5.445 ns at ss, worst 0.448 ns from it
+    eco: reva: clk: 45 port registers moved to other leaves
+    eco: reva: 8 buffers moved beside their input pins
+    eco: reva: detailed routing pass 1 left 0 violations (875 s)
+    eco: reva: diode pass 3 left 0 routing violations and 1 antenna nets (1510 s)
+    eco: reva touched: 22 added, 17 resized, 8 moved, 0 removed, 47 in all, 0.09% of 50738 instances
+    eco: reva after: setup at ss WNS 0.517 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: reva after: hold at ff WNS 0.057 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: reva after: 30 max transition, 0 max capacitance violations
+    eco: reva_clean before: 5 signal nets and 0 clock nets over the transition or capacitance limit
+    eco: reva_clean: net8835 wire 227.1 fF extracted, 34.5 fF estimated, scale 5.0
+    eco: reva_clean: detailed routing pass 1 left 0 violations (552 s)
+    eco: reva_clean: diode pass 1 left 0 routing violations and 0 antenna nets (745 s)
+    eco: reva_clean touched: 4 added, 2 resized, 0 moved, 0 removed, 6 in all, 0.01% of 50760 instances
+    eco: reva_clean after: setup at ss WNS 0.518 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: reva_clean after: hold at ff WNS 0.057 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: reva_clean after: 19 max transition, 0 max capacitance violations
+
+The flow's routed timing of that rev A at 12.7 ns (``make routed-timing``)
+had no failing endpoint at ss or ff.
+
+Sign-off of the second stage's rev A (files of commit ``07586f9``, run in a
+copy of the checkout outside the project folder, so ``lock`` had nothing to
+compare and stood N/A): antenna, clock-pin transitions, port skew,
+equivalence, gate-level simulation, grid, routing, IR and LVS pass. Three
+miss:
+
+- ``slack``: setup -0.133 ns at ss, ``rst_n`` to
+  ``u_core_reset/stage_n[0]``, the one failing endpoint. The synchronizer
+  stands at the pin (x = 1,362 um), but the pin's buffer ``input74`` stood
+  366 um away, beside a diode that the detailed router had put at its input;
+  the stage's pull of port buffers counted that diode as a far load and left
+  the buffer. The diode now goes with the buffer (commit ``106ca1d``).
+- ``electrical``: 19 pins over 0.5 ns at ss, the worst five (up to
+  0.608 ns) on ``net8835`` behind a ``buf_16``, a net whose extracted wire
+  was 6.6 times its estimate and which the clean-up round repaired at the
+  cap of 5 on that ratio; the cap is now 8 (same commit).
+- ``clocks``: only the pending row of port skew, under which nothing failed
+  any more: its row is removed.
