@@ -385,13 +385,17 @@ markers.
      - 0 in every route
      - 0 after 11 iterations (32 minutes)
      -
-   * - :doc:`r21_weight_zero_rebuild` (running)
+   * - :doc:`r21_weight_zero_rebuild`
      - 4
-     - rev A of the RTL of commit ``2c9f8c3`` (weight-0 ingress, STATUS),
-       from synthesis, with the flow of the same commit
-     -
-     -
-     -
-     -
-     -
-     -
+     - rev A of the RTL of commit ``2c9f8c3`` (weight-0 ingress, STATUS)
+       from synthesis, ECO stage and clean-up round; sign-off SIGNOFF OPEN
+       (28 pass, transitions 9 pins at ss open); rev B rounds 1 and 2 at
+       12.7 ns (6 instances touched) and rev B's sign-off
+     - +0.841 (ss, 12.7 ns, placement); +0.569 after the clock trees;
+       sign-off +0.428 at 13.2 ns; rev A at 12.7 ns +0.144 by the rev B
+       rounds' timing
+     - 0.000
+     - +0.053 (ff, sign-off)
+     - 0
+     - 0 after 10 iterations (28 minutes); 0 after the ECO stage
+     - 0.494 (cells)

@@ -124,3 +124,92 @@ miss:
   cap of 5 on that ratio; the cap is now 8 (same commit).
 - ``clocks``: only the pending row of port skew, under which nothing failed
   any more: its row is removed.
+
+Third rev A ECO stage and clean-up round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make final`` with the ECO scripts of commit ``106ca1d``, from the same
+routed database:
+
+.. code-block:: text
+
+    eco: reva: antenna_diode_drt_1_88 moved from (1725.9, 59.8) to (1361.3, 6.9) um, a diode of rst_n
+    eco: reva: 10 buffers moved beside their input pins
+    eco: reva touched: 23 added, 17 resized, 9 moved, 0 removed, 49 in all, 0.10% of 50738 instances; 26 diodes added
+    eco: reva after: setup at ss WNS 0.517 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: reva after: hold at ff WNS 0.057 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: reva after: 27 max transition, 0 max capacitance violations
+    eco: reva_clean: net8835 wire 232.0 fF extracted, 34.5 fF estimated, scale 6.5
+    eco: reva_clean touched: 4 added, 1 resized, 0 moved, 0 removed, 5 in all, 0.01% of 50761 instances; 1 diodes added
+    eco: reva_clean after: setup at ss WNS 0.517 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: reva_clean after: hold at ff WNS 0.057 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: reva_clean after: 9 max transition, 0 max capacitance violations
+    eco: reva_clean: 0 routing violations, 0 antenna nets, done
+
+Rev A holds 50,765 instances without fill, tap, decap and diodes (50,755
+cells and 10 macros). The flow's routed timing at 12.7 ns has no failing
+endpoint at ss or ff.
+
+Sign-off of rev A
+-----------------
+
+``signoff run signoff/mistley_frm.toml -j 6 --record`` from the project
+folder, configuration of commit ``130eb00`` with the port-skew row removed
+from the pending list: SIGNOFF OPEN, 28 checks pass, ``electrical`` fails
+only on its pending row, and ``record`` wrote 18 figures to
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at 13.2 ns
+     - +0.428 ns at ss (``func``), 0 failing endpoints
+   * - hold
+     - +0.053 ns at ff
+   * - transitions over 0.5 ns at ss
+     - 9 pins, worst 0.526 ns at ``u_regfile/_07176_/A``; five on
+       ``u_regfile/_01645_`` (``buf_12``, 10 loads), which the clean-up
+       round did not repair since it was within the limit at the round's
+       start; ``wire5962``, a router diode and two ``B1`` pins within
+       0.01 ns
+   * - clock pins at tt
+     - worst 110 ps (limit 150)
+   * - port skew at ss
+     - ``clk`` 0.436 ns (247 port registers, limit 0.5), ``axil_clk``
+       0.566 ns (limit 0.792)
+   * - power, IR drop
+     - 141.5 mW (85.5 mW in the SRAMs, estimates); 0.046% (0.83 mV)
+   * - cells
+     - 40,742 at synthesis; cell area 0.494 mm2
+   * - DRC, LVS, antenna, routing
+     - pass
+
+Rev B rounds
+------------
+
+``make revb`` on this rev A, at 12.7 ns:
+
+.. code-block:: text
+
+    eco: round1 before: setup at ss WNS 0.144 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: round1 before: hold at ff WNS 0.057 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: round1 before: 9 max transition, 0 max capacitance violations
+    eco: round1 touched: 2 added, 2 resized, 0 moved, 0 removed, 4 in all, 0.01% of 50765 instances
+    eco: round1 after: 17 max transition, 0 max capacitance violations
+    eco: round2 touched: 2 added, 2 resized, 0 moved, 0 removed, 4 in all, 0.01% of 50767 instances
+    eco: round2 after: setup at ss WNS 0.144 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: round2 after: hold at ff WNS 0.057 ns, TNS 0.000 ns, 0 failing endpoints
+    eco: round2 after: 9 max transition, 0 max capacitance violations
+    eco_touched: 6 touched in all (4 added, 2 resized, 0 moved, 0 removed)
+    eco_touched: 0.01% of 50765 start instances (fill, tap, decap and diode aside), cap 3% = 1523.0
+    check_frozen_layout: pass
+
+Rev A already meets 12.7 ns by the rounds' own extracted timing, so the
+rounds repaired transitions only; round 1's routes put more pins over the
+limit (9 to 17) than they took off, and round 2 brought them back to 9.
+
+What this run leaves open: the transitions near the limit (the rounds and
+the clean-up round repair only nets over the limit at their start); the
+hand-off views of r21; ``doc/integration.rst``'s figures.

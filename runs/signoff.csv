@@ -3,16 +3,17 @@ mistley_frm,bench_cycles,11486
 mistley_frm,bench_egress_words_per_kcycle,1000
 mistley_frm,bench_steady_end_ns,98314
 mistley_frm,bench_steady_start_ns,34954
-mistley_frm,cell_area_um2,504543
+mistley_frm,cell_area_um2,493745
 mistley_frm,core_area_um2,6.08664e+06
-mistley_frm,die_area_um2,6.19674e+06
-mistley_frm,excepted_endpoints,8
-mistley_frm,exceptions,9
-mistley_frm,hold_slack_ns,0.068516
+mistley_frm,die_area_um2,6.19647e+06
+mistley_frm,excepted_endpoints,140
+mistley_frm,exceptions,11
+mistley_frm,hold_slack_ns,0.052689
 mistley_frm,max_delays_ns,39.6
+mistley_frm,multicycles,5
 mistley_frm,period_ns,13.2
-mistley_frm,power_mw,142.891
-mistley_frm,setup_slack_ns,0.514843
-mistley_frm,synth_cells,40832
-mistley_frm,timed_endpoints,22324
-mistley_frm,wire_length_um,3.43115e+06
+mistley_frm,power_mw,141.522
+mistley_frm,setup_slack_ns,0.427812
+mistley_frm,synth_cells,40742
+mistley_frm,timed_endpoints,22373
+mistley_frm,wire_length_um,3.18761e+06

@@ -32,16 +32,16 @@ reason = "rev B is a timing ECO on rev A's signed-off layout: only sizes, buffer
 
 # Rev B's own goals: the faster clock, and the instances that all rounds
 # touched within 3% of rev A's instances without fill, tap, decap and diode
-# cells: 51,374 in run r16's rev A final database, after the rev A ECO stage
-# and its clean-up round (make routed-timing, and the clean-up round's own
-# count), to be taken again from rev A's signed-off database
+# cells: 50,765 (50,755 cells and 10 macros) in run r21's rev A final
+# database, after the rev A ECO stage and its clean-up round (its
+# final_instances.tsv by kind)
 [[goal]]
 figure = "period_ns"
 max = 12.7
 
 [[goal]]
 figure = "eco_touched_pct"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 51374"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 50765"
 max = 3
 
 # The run-time LEFs add the antenna gate area that the kit's LEFs leave out
