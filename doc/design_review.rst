@@ -514,8 +514,11 @@ or answered with the report that shows why not.
        paths no longer among the worst); no RTL change. r20's routed
        database (the flow's, before the ECO stage) at 12.7 ns: +0.127 ns
        at ss, only ``rad_ready`` to ``tdm_ready`` within 0.3 ns (the
-       CRC's answer and the core reset no longer); sign-off of r20 at
-       12.7 ns is still to come: open
+       CRC's answer and the core reset no longer); r20's sign-off was lost
+       with its machine. r21 (RTL of commit ``2c9f8c3``, same placement
+       fix): rev A at 12.7 ns +0.144 ns at ss by the rev B rounds' timing,
+       and rev B's sign-off at 12.7 ns passes setup with +0.144 ns at ss;
+       closed for setup, with no RTL change
    * - R4-7
      - Cell area grew from 0.269 mm2 at synthesis to 0.444 mm2 routed (+65%).
      - medium

@@ -7,10 +7,11 @@ edges, is fed over horizontal ``met5`` supply stripes, and takes two related
 clocks. This page gives what you need to place, power, clock and time it. The
 ports and registers are described in :doc:`interface`.
 
-Figures marked r16 come from run r16, rev A's layout after its ECO stage
-and clean-up round (not yet signed off: see the README); those marked r07
-come from run r07, the first routed layout of rev A, and will be replaced
-by those of the final run. Figures that rest on the SRAM macros'
+Figures marked r21 come from run r21, rev A's layout after its ECO stage
+and clean-up round and rev B's after its two rounds (neither signed off:
+see the README); those marked r16 or r07 come from those earlier layouts
+of rev A, on the RTL before its last change, and will be replaced by those
+of the final run. Figures that rest on the SRAM macros'
 typical-only models are estimates, and are marked so.
 
 Views
@@ -157,20 +158,20 @@ obstructs every layer there.
      - rev B, 12.7 ns
      - source
    * - power of the sustained workload
-     - 142.9 mW, 85.5 mW of it in the SRAMs
-     - 146.7 mW, 87.0 mW of it in the SRAMs
-     - sign-off ``power``, r16 (r07: 135.2 and 138.7 mW)
+     - 141.5 mW, 85.5 mW of it in the SRAMs
+     - 145.3 mW, 87.0 mW of it in the SRAMs
+     - sign-off ``power``, r21 (r16: 142.9 and 146.7 mW)
    * - static IR drop inside the block, worst rail
      - 0.046% (0.83 mV)
      - 0.047% (0.84 mV)
-     - sign-off ``ir``, r16
+     - sign-off ``ir``, r21
 
 The specification allows a static drop of 3% per rail (48 mV at 1.60 V) from
 the chip's supply to the cells. Sign-off feeds the block over its own ``met5``
 pins, so its figure is the block's share alone. The drops add, so your grid
 may drop the rest, 2.95% (47.2 mV), up to the block's pins. Both figures are
 estimates, because the SRAM power rests on typical-only models. The rev B
-figures are those of rev A's layout at 12.7 ns.
+figures are those of rev B's layout at 12.7 ns.
 
 Clocks
 ------
@@ -202,8 +203,8 @@ time the chip with the models, since the block's own sign-off assumes none.
 Balance your tree against the block's insertion delay, from each clock pin
 to the block's register clock pins. The timing models carry it as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin,
-without a driver at the pin. In rev A's views of run r16 (``make
-build/handoff/reva/views.done``), for a rising edge:
+without a driver at the pin. In rev A's views of run r21 (``make
+handoff``), for a rising edge:
 
 .. list-table::
    :header-rows: 1
@@ -212,18 +213,19 @@ build/handoff/reva/views.done``), for a rising edge:
      - ss, earliest to latest (ns)
      - ff, earliest to latest (ns)
    * - ``clk``
-     - 4.00 to 5.93
-     - 1.52 to 2.17
+     - 4.30 to 5.82
+     - 1.62 to 2.20
    * - ``axil_clk``
-     - 4.24 to 4.65
-     - 1.58 to 1.71
+     - 4.72 to 5.34
+     - 1.76 to 2.09
 
-Sign-off measures the mean arrival of ``clk`` at the registers at 4.935 ns at
-ss and 1.859 ns at ff (r16, with a ``buf_4`` driver at the pin), and the
-clock check (``make check-clocks``, extracted wires) gives 4.07 to 6.00 ns
-at ss and 1.54 to 2.19 ns at ff for ``clk``. The spread of ``clk`` is wider
-than the tree was designed for (see the README); r07's views gave 4.28 to
-5.34 ns at ss.
+Sign-off measures the mean arrival of ``clk`` at the registers at 5.193 ns at
+ss (r21's rev A, with a ``buf_4`` driver at the pin; r16: 4.935 ns), and the
+clock check (``make check-clocks``, extracted wires) gives 4.37 to 5.89 ns at
+ss and 1.65 to 2.22 ns at ff for ``clk`` (mean 1.956 ns at ff), and 4.79 to
+5.41 ns at ss and 1.78 to 2.11 ns at ff for ``axil_clk`` (r21's rev A). The
+spread of ``clk`` is wider than the tree was designed for (see the README);
+r07's views gave 4.28 to 5.34 ns at ss.
 
 Resets
 ------

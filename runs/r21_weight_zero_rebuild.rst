@@ -210,6 +210,18 @@ Rev A already meets 12.7 ns by the rounds' own extracted timing, so the
 rounds repaired transitions only; round 1's routes put more pins over the
 limit (9 to 17) than they took off, and round 2 brought them back to 9.
 
+Rev B's sign-off (``signoff run signoff/mistley_frm_revb.toml -j 12``,
+configuration of commit ``6a5a617``): 29 checks pass, ``frozen`` and
+``goals`` among them (12.7 ns; 7 instances touched by sign-off's count,
+4 added, 2 resized and 1 moved, 0.014%); setup +0.144 ns at ss and hold
++0.053 ns at ff at 12.7 ns; power 145.3 mW; IR drop 0.047%.
+``electrical`` fails on 9 pins over 0.5 ns at ss (worst 0.595 ns at
+``u_regfile/_11508_/B1``), open in its pending row, and ``record`` found no
+rev B row in ``runs/signoff.csv``; a run with ``--record`` writes one.
+
+The hand-off views of both revisions were built and read back (``make
+handoff``, both ``handoff_check: PASS``).
+
 What this run leaves open: the transitions near the limit (the rounds and
 the clean-up round repair only nets over the limit at their start); the
 hand-off views of r21; ``doc/integration.rst``'s figures.
