@@ -24,7 +24,7 @@ rev A built by `make final` from an empty build folder with the RTL of
 commit `2c9f8c3`, the flow of the same commit and the ECO scripts of
 commit `106ca1d`, and the whole sign-off run of its GDS
 (`signoff run signoff/mistley_frm.toml --record`, configuration of commit
-`130eb00` with the pending list of this commit), which wrote
+`130eb00`), which wrote
 `runs/signoff.csv`. Its verdict is SIGNOFF OPEN: 28 checks pass and
 `electrical` fails only on its pending row. The design is not signed off.
 Rev B is `make revb` on that rev A and the whole sign-off run of its
@@ -43,7 +43,7 @@ are estimates.
 | capacity request to acknowledge | 4 cycles or fewer | 3 cycles | `make check-latency` |
 | TDM slot read to egress pin | 5 cycles or fewer | 5 at most (measured, not proved) | `make check-latency` |
 | cells | about 36,000 (ceiling 72,000) | 40,742 at synthesis; 50,765 in rev A (fill, tap, decap and diodes aside) | sign-off `size`, [r21](runs/r21_weight_zero_rebuild.rst) |
-| utilization at the floorplan | 48% of a 4:3 core | 48.1%, core 2,850.6 x 2,135.2 um, die 2,871.1 x 2,158.3 um (from run r16's floorplan; the floorplan's inputs are unchanged) | `make check-floorplan` |
+| utilization at the floorplan | 48% of a 4:3 core | 48.1%, core 2,850.6 x 2,135.2 um, die 2,871.1 x 2,158.3 um; `make check-floorplan` passes on r21's database | `make check-floorplan` |
 | static IR drop | 3% per rail | 0.046% (0.83 mV) at 141.5 mW, 85.5 mW of it in the SRAMs, fed over the block's met5 pins; estimates, as the SRAM power is | sign-off `ir`, `power` |
 | clock trees | transition 150 ps at tt; port skew 0.5 ns (sign-off) | worst register clock pin 110 ps at tt; port skew of `clk` 0.436 ns at ss (247 port registers), of `axil_clk` 0.566 ns (limit 0.792); `clk` insertion 4.37 to 5.89 ns at ss (mean 5.19), 1.65 to 2.22 ns at ff (mean 1.96) | sign-off `clocks` |
 | scan | every flop on a chain, eight chains | 97 flops on chain 0 (`axil_clk`), 740 on chains 1 to 6 and 738 on chain 7; a flush passes on r21's rev A netlist | `make check-scan`, `make check-floorplan` |
@@ -59,10 +59,12 @@ The RTL was frozen at commit `64799ad` and changed once since, at commit
 packet entering a class of weight 0 held the packet ingress for good, and
 the `STATUS` fields came from different cycles. Rev A is built again from
 synthesis for it (run r21): 40,742 cells at synthesis. The floorplan's
-inputs did not change: the macros at 48% utilization and 4:3 give a core
+scripts and settings did not change: the macros at 48% utilization and 4:3 give a core
 of 2,850.6 x 2,135.2 um and a die of 2,871.1 x 2,158.3 um, and the four
 packet-buffer rows and five channels fill the core height, as
-`doc/implementation.rst` derives. From here an RTL change needs a reason
+`doc/implementation.rst` derives. No ECO patch or metal change was made
+for the RTL before `2c9f8c3`, so none is kept outside the build: the ECO
+scripts in `eco/` are those that built r21. From here an RTL change needs a reason
 from a report, a review or a failing test.
 
 ## Status
