@@ -217,7 +217,9 @@ configuration of commit ``6a5a617``): 29 checks pass, ``frozen`` and
 +0.053 ns at ff at 12.7 ns; power 145.3 mW; IR drop 0.047%.
 ``electrical`` fails on 9 pins over 0.5 ns at ss (worst 0.595 ns at
 ``u_regfile/_11508_/B1``), open in its pending row, and ``record`` found no
-rev B row in ``runs/signoff.csv``; a run with ``--record`` writes one.
+rev B row in ``runs/signoff.csv``. A second whole run with ``--record``
+(configuration of commit ``78299ed``) gave the same checks, SIGNOFF OPEN
+with 29 passing, and wrote rev B's 19 figures to ``runs/signoff.csv``.
 
 The hand-off views of both revisions were built and read back (``make
 handoff``, both ``handoff_check: PASS``).

@@ -28,7 +28,8 @@ commit `106ca1d`, and the whole sign-off run of its GDS
 `runs/signoff.csv`. Its verdict is SIGNOFF OPEN: 28 checks pass and
 `electrical` fails only on its pending row. The design is not signed off.
 Rev B is `make revb` on that rev A and the whole sign-off run of its
-GDS (`signoff run signoff/mistley_frm_revb.toml`), with the figures below. Paths through
+GDS (`signoff run signoff/mistley_frm_revb.toml --record`), SIGNOFF OPEN
+with 29 checks passing, with the figures below. Paths through
 the SRAMs and the SRAM power rest on typical-only models, so those figures
 are estimates.
 
@@ -36,7 +37,7 @@ are estimates.
 |---|---|---|---|
 | sign-off, rev A | SIGNOFF PASS | SIGNOFF OPEN: lock, design, size, structure, equivalence, bench, crossings, coverage, placement, grid, parasitics, corners, slack, antenna, gate-level simulation, power, macros, clocks, exceptions, constrained, SDC, routing, IR, mutants, RTL, LVS, DRC and goals pass (28); `electrical` fails on 9 pins over the 0.5 ns transition limit at ss (worst 0.526 ns), open in `signoff/pending`. Not signed off | sign-off, [r21](runs/r21_weight_zero_rebuild.rst) |
 | core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | setup +0.428 ns at ss, hold +0.053 ns at ff, 0 failing endpoints in both modes | sign-off `slack` |
-| core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, 15 ps above 3% of 12.7 ns, kept) | rev A at 12.7 ns by the rounds' own extracted timing: setup +0.144 ns at ss, hold +0.057 ns at ff; rounds 1 and 2 repaired transitions only (6 instances touched in all, 0.01% of 50,765); rev B's sign-off at 12.7 ns (`signoff/mistley_frm_revb.toml`): setup +0.144 ns at ss, hold +0.053 ns at ff, 7 instances touched by its count (0.014%, goal at most 3%), `frozen`, `goals`, LVS and DRC among 29 checks pass; `electrical` 9 pins over 0.5 ns at ss (worst 0.595 ns), open; `record` had no rev B row in `runs/signoff.csv` and a run with `--record` was still running when this README was written. Not signed off | `make revb`, [r21](runs/r21_weight_zero_rebuild.rst) |
+| core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, 15 ps above 3% of 12.7 ns, kept) | rev A at 12.7 ns by the rounds' own extracted timing: setup +0.144 ns at ss, hold +0.057 ns at ff; rounds 1 and 2 repaired transitions only (6 instances touched in all, 0.01% of 50,765); rev B's sign-off at 12.7 ns (`signoff/mistley_frm_revb.toml`): setup +0.144 ns at ss, hold +0.053 ns at ff, 7 instances touched by its count (0.014%, goal at most 3%), `frozen`, `goals`, LVS and DRC among 29 checks pass; `electrical` 9 pins over 0.5 ns at ss (worst 0.595 ns), open; verdict SIGNOFF OPEN, and its run with `--record` wrote rev B's figures to `runs/signoff.csv` (configuration of commit `78299ed`). Not signed off | `make revb`, [r21](runs/r21_weight_zero_rebuild.rst) |
 | global routing | no overflow | 0 | [r21](runs/r21_weight_zero_rebuild.rst) |
 | detailed routing | no violation, no open net | the flow's route clean after 10 iterations (28 minutes); the ECO stage and clean-up round left 0 violations and 0 antenna nets; sign-off `routing`, `antenna`, LVS and DRC pass | sign-off |
 | egress throughput | 1000 words per 1000 cycles | 1000 | bench `+test=workload` |
@@ -115,8 +116,7 @@ Open (the design is not signed off, and release 1.0 is not declared):
   as well, and route again. Rev B's rounds leave 9 pins by their own count.
 - Rev B (run r21's rounds): sign-off at 12.7 ns passes setup, hold,
   clocks, frozen layout and goals; transitions (9 pins, worst 0.595 ns)
-  are open in `signoff/pending`, and its first record of figures is still
-  to be committed.
+  are open in `signoff/pending` (verdict SIGNOFF OPEN).
 - `doc/integration.rst` still gives a few figures of earlier layouts
   (pin positions and supply stripes of r07, some r16 timing), each marked.
 
