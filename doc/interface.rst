@@ -364,7 +364,9 @@ Where requests meet
      - cannot happen: ``tdm_ready`` is low from before the header is issued
        until it transfers, and the container leaves in the frame after it
    * - a TDM word for a buffer that is latched and not read yet
-     - ``tdm_ready`` falls until that slot is read
+     - the word waits inside the block until that slot is read; up to two
+       more words are taken behind it, then ``tdm_ready`` stays low until the
+       slot is read
    * - a packet's first beat when its class region is short of room
      - dropped if another class has a fragment waiting or the class weight
        is 0, otherwise held until the room is there

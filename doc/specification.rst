@@ -255,9 +255,11 @@ header, the words already accepted are written, the buffers are latched, and
 A latched buffer is read during the TDM block. In a low-capacity profile that
 block spans most of the frame (80 us at 400 words, nearly all 125 us at 258),
 and a channel's next container can complete and start on the other buffer
-before its slots are read. ``tdm_ready`` is therefore also low while the
-word taken at the port would be written into a buffer that is latched and
-whose slot has not been read yet in this frame. The mapper must hold up to one
+before its slots are read. A word for a buffer that is latched and whose
+slot has not been read yet in this frame waits inside the block until that
+slot is read, and so do the words taken after it. The block takes up to two
+more words, and then holds ``tdm_ready`` low until the slot is read. The
+mapper must hold up to one
 frame's words in those stalls, 256 words and a margin for the tributary clock
 offset, so it needs a buffer of at least 260 words.
 
@@ -324,7 +326,7 @@ Each class has four 48-bit counters, cleared by a core reset and wrapping at
 
 The TDM counters ``TDM_UNDERRUNS``, ``TDM_SLIPS`` and ``TDM_ERRORS`` are 32
 bits wide and wrap. ``TDM_SLIPS`` and ``TDM_ERRORS`` count a word when it is
-written, which can wait while ``tdm_ready`` is low.
+written, which waits while a word taken before it waits for its slot.
 
 Clocks
 ------
