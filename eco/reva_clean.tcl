@@ -13,18 +13,26 @@
 #    the stage's repair ended at 16 pins over the limit by the estimate, and
 #    its routed result held 17, up to 1.09 ns on register-file nets that its
 #    diode passes had routed again. The signal nets over a limit on this
-#    round's extracted start are repaired as the stage repairs them
-#    (repair_nets_scaled in eco_round.tcl); clock nets stay as built.
+#    round's extracted start are repaired, each with its estimate scaled
+#    to its extracted transition, and then the nets that this repair
+#    brought over 0.95 of the limit (near_limit.tcl). Clock nets stay as
+#    built. make final runs this round four times, each on the routed and
+#    extracted result of the one before.
 # 3. Antennas. Three diode passes in run r19's stage left 6 nets over the
 #    ratio, each with up to six diodes within 10 um of the gate pin: the
 #    long wire is a single met1 or met2 piece at the pin, which the diodes,
 #    joined on another layer, do not share. A buf_8 beside each such gate
 #    pin of a signal net takes that wire on a gate 3 to 4.7 times larger
-#    (0.7425 um2 against 0.159 to 0.2475) and leaves the pin a short net.
-#    Clock pins are left to the diode passes that follow the route.
+#    (0.7425 um2 against 0.159 to 0.2475) and leaves the pin a short net;
+#    at an SRAM pin (0.06 um2 in the run-time LEF) it stands just outside
+#    the macro. Clock pins are left to the diode passes that follow the
+#    route.
 # Hold is then repaired at ff with the stage's margin, and setup at ss if
 # the new buffers cost a miss. The start's last report of the detailed
 # router lies in the start round's own report and result folders.
+
+source [file join [file dirname $::env(ECO_EDITS)] near_limit.tcl]
+set over_start [near_limit_nets 1.0 start]
 
 set start_results [file dirname $::env(ECO_START_ODB)]
 set start_round [string map {eco_ {}} [file tail $start_results]]
@@ -91,12 +99,12 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 
-if {$markers == 0 && [dict size $start_violations] == 0 && ![llength $antenna_pins]} {
+if {$markers == 0 && [dict size $over_start] == 0 && ![llength $antenna_pins]} {
     set nothing_to_do 1
     progress "$round: no routing violation, no signal net over a limit and no antenna pin left, nothing to do"
     return
 }
-progress "$round: $markers routing violations, [dict size $start_violations] signal nets over a limit, [llength $antenna_pins] antenna pins"
+progress "$round: $markers routing violations, [dict size $over_start] signal nets over a limit, [llength $antenna_pins] antenna pins"
 
 # Name the nets to route again: those of the markers, and the signal nets
 # of every cell within 3 um of a marker, the clock trunks aside (they are
@@ -144,11 +152,11 @@ progress "$round: $markers violations in [file tail $report] on [llength $marker
 set ::env(DETAILED_ROUTE_END_ITERATION) $::env(ECO_DIODE_END_ITER)
 
 # Repair the signal nets over the transition or load limit
-if {[dict size $start_violations]} {
-    repair_nets_scaled $start_violations 20
+if {[dict size $over_start]} {
+    repair_near_limit $over_start 0.95 20
 }
 
-# A buf_8 beside each gate pin of a signal net over the antenna ratio
+# A buf_8 beside each gate or SRAM pin of a signal net over the antenna ratio
 set buffered 0
 set left_pins 0
 foreach pin_name $antenna_pins {
@@ -164,11 +172,28 @@ foreach pin_name $antenna_pins {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "eco: $round: no net at antenna pin $pin_name"
     }
-    if {[[$iterm getNet] getSigType] ne "SIGNAL" || [[$inst getMaster] isBlock]} {
+    if {[[$iterm getNet] getSigType] ne "SIGNAL"} {
         incr left_pins
         continue
     }
     lassign [$iterm getAvgXY] found x y
+    # Put the buffer for an SRAM pin 4 um outside the macro edge nearest the
+    # pin. In run r23 a repair buffer of din0[28] on g_bank[0].u_high, at the
+    # pin's top edge, landed 211 um off below the macro, and the met4 wire
+    # back over the macro broke the side-area ratio.
+    if {[[$inst getMaster] isBlock]} {
+        set macro [$inst getBBox]
+        set offset [expr {4 * $dbu}]
+        set gaps [list [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}] \
+                       [expr {$y - [$macro yMin]}] [expr {[$macro yMax] - $y}]]
+        set nearest [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+        switch $nearest {
+            0 { set x [expr {[$macro xMin] - $offset}] }
+            1 { set x [expr {[$macro xMax] + $offset}] }
+            2 { set y [expr {[$macro yMin] - $offset}] }
+            3 { set y [expr {[$macro yMax] + $offset}] }
+        }
+    }
     set pin [get_pins "$inst_name/$term"]
     if {$pin eq ""} {
         error "eco: $round: the timer has no pin $pin_name"
@@ -178,10 +203,10 @@ foreach pin_name $antenna_pins {
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name eco_clean_antenna_$buffered -net_name eco_clean_antenna_net_$buffered
 }
-count_edits "$buffered gate pins over the antenna ratio buffered, $left_pins clock or macro pins left to the diode passes"
+count_edits "$buffered gate and SRAM pins over the antenna ratio buffered, $left_pins clock pins left to the diode passes"
 
 # Hold at ff with the stage's margin, and setup at ss if the buffers cost it
-if {[dict size $start_violations] || $buffered} {
+if {[dict size $over_start] || $buffered} {
     repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     count_edits "hold repaired"
     lassign [slack_summary slow max] setup_wns

@@ -97,18 +97,26 @@ $(OUT)/final.gds: $(KEYS)/final.key
 	mv $(OUT)/final.gds.new $@
 	$(MAKE) --no-print-directory routed-timing ROUTED_VARIANT=$(REVA_VARIANT)
 
-# Clean-up round of rev A (eco/reva_clean.tcl, at 13.2 ns): where the ECO
-# stage's last detailed route left violations, the nets at them and around
-# them are routed again, with no cell touched; with none left it keeps the
-# stage's database. Its result replaces rev A's final database and GDS, and
-# rev B starts from it.
+# Clean-up rounds of rev A (eco/reva_clean.tcl, at 13.2 ns), each on the
+# one before: where the last detailed route left violations, the nets at
+# them and around them are routed again; signal nets over a limit are
+# repaired on their extracted wires, and gate pins over the antenna ratio
+# buffered. A round with nothing left keeps its start. In run r23 the
+# rounds' routes left 13, 1 and 0 pins over the transition limit of the 27
+# at the first round's start, and the third round's new buffer one SRAM
+# pin over the antenna ratio. The last round's result replaces rev A's
+# final database and GDS, and rev B starts from it.
 REVA_CLEAN_VARIANT := eco_reva_clean
+REVA_CLEAN_ROUNDS := reva_clean1 reva_clean2 reva_clean3 reva_clean
 $(KEYS)/reva_clean.key: FORCE $(OUT)/final.gds
-	$(call key,$@,eco/reva_clean.tcl $(KEYS)/final.key)
+	$(call key,$@,eco/reva_clean.tcl eco/near_limit.tcl $(KEYS)/final.key,$(REVA_CLEAN_ROUNDS))
 $(OUT)/reva_clean.done: $(KEYS)/reva_clean.key
-	$(call eco_round,reva_clean,$(REVA_CLEAN_VARIANT),$(call ECO_RESULTS,$(REVA_VARIANT))/6_final.odb,eco/reva_clean.tcl,13.2,)
+	$(call eco_round,reva_clean1,eco_reva_clean1,$(call ECO_RESULTS,$(REVA_VARIANT))/6_final.odb,eco/reva_clean.tcl,13.2,)
+	$(call eco_round,reva_clean2,eco_reva_clean2,$(call ECO_RESULTS,eco_reva_clean1)/6_final.odb,eco/reva_clean.tcl,13.2,)
+	$(call eco_round,reva_clean3,eco_reva_clean3,$(call ECO_RESULTS,eco_reva_clean2)/6_final.odb,eco/reva_clean.tcl,13.2,)
+	$(call eco_round,reva_clean,$(REVA_CLEAN_VARIANT),$(call ECO_RESULTS,eco_reva_clean3)/6_final.odb,eco/reva_clean.tcl,13.2,)
 	timeout -k 1m $(ECO_GDS_TIME_LIMIT) $(ORFS) $(FINAL_ARGS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=$(REVA_CLEAN_VARIANT) do-gds
-	cp $(call ECO_RESULTS,$(REVA_CLEAN_VARIANT))/reva_clean_touched.tsv $(OUT)/reva_clean_touched.tsv
+	$(foreach round,$(REVA_CLEAN_ROUNDS),cp $(call ECO_RESULTS,eco_$(round))/$(round)_touched.tsv $(OUT)/$(round)_touched.tsv;)
 	cp $(call ECO_RESULTS,$(REVA_CLEAN_VARIANT))/reva_clean_instances.tsv $(OUT)/final_instances.tsv
 	cp $(call ECO_RESULTS,$(REVA_CLEAN_VARIANT))/6_final.gds $(OUT)/final.gds.new
 	$(call eco_copy,$(REVA_CLEAN_VARIANT),$(OUT)/final)

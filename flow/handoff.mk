@@ -23,7 +23,7 @@ HANDOFF_LIBRARY_ss := slow
 HANDOFF_LIBRARY_tt := slow
 HANDOFF_LIBRARY_ff := fast
 
-.PHONY: handoff handoff-pins handoff-check
+.PHONY: handoff handoff-pins handoff-check handoff-delays
 .PRECIOUS: $(KEYS)/handoff_%.key
 
 handoff: $(HANDOFF)/reva/views.done $(HANDOFF)/revb/views.done
@@ -90,6 +90,13 @@ endef
 HANDOFF_REVISIONS ?= reva revb
 handoff-check:
 	$(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_check,$(revision)))
+
+# Clock-to-output delays of each revision's timing models at 20 fF
+handoff-delays:
+	@for revision in $(HANDOFF_REVISIONS); do for corner in ss ff; do \
+	  echo "handoff-delays: $$revision $$corner"; \
+	  python3 $(REPO)/scripts/clock_to_output.py $(HANDOFF)/$$revision/$(DESIGN)_$$corner.lib || exit 1; \
+	done; done
 
 # Pins of a database by edge and layer
 PINS_ODB ?= $(OUT)/final.odb
