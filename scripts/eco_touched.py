@@ -14,7 +14,7 @@ def fail(message):
     sys.exit(2)
 
 
-def read_table(path, columns):
+def read_table(path, columns, allow_empty=False):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -27,7 +27,7 @@ def read_table(path, columns):
         if len(fields) != len(columns):
             fail(f"{path}:{number}: {len(fields)} fields, expected {len(columns)}")
         rows.append(dict(zip(columns, fields)))
-    if not rows:
+    if not rows and not allow_empty:
         fail(f"{path}: no instances")
     return rows
 
@@ -52,7 +52,8 @@ def main():
     # Report each round on its own
     for path in args.round:
         counts = dict.fromkeys(CHANGES, 0)
-        for row in read_table(path, TOUCHED_COLUMNS):
+        # A round with nothing to do touches nothing and lists no row
+        for row in read_table(path, TOUCHED_COLUMNS, allow_empty=True):
             if row["change"] not in counts:
                 fail(f"{path}: unknown change {row['change']}")
             if row["kind"] not in ASIDE:

@@ -43,6 +43,11 @@ expect 0 "one resized cell of 41 passes the 3% cap" \
     --round "$cases/touched_round.tsv" --cap-percent 3
 expect 1 "a resized and an added cell of 41 fail the 3% cap" \
     python3 "$repo/scripts/eco_touched.py" --start "$cases/start.tsv" --final "$cases/over.tsv" --cap-percent 3
+expect 0 "a round that touched nothing passes" \
+    python3 "$repo/scripts/eco_touched.py" --start "$cases/start.tsv" --final "$cases/start.tsv" \
+    --round "$cases/touched_none.tsv" --cap-percent 3
+expect 2 "an empty instance list fails" \
+    python3 "$repo/scripts/eco_touched.py" --start "$cases/start.tsv" --final "$cases/touched_none.tsv" --cap-percent 3
 expect 2 "a missing list fails" \
     python3 "$repo/scripts/eco_touched.py" --start "$cases/start.tsv" --final "$cases/absent.tsv" --cap-percent 3
 expect 2 "a round list with a wrong header fails" \
