@@ -84,7 +84,7 @@ Pins
 
 Signal pins sit on the die edge. Each edge faces the unit that it serves, as
 :doc:`implementation` derives. The positions are the pin centres along the
-edge, measured from the lower left corner of the die, in the r07 database
+edge, measured from the lower left corner of the die, in the r23 database
 (``make handoff-pins`` prints them for any database).
 
 .. list-table::
@@ -144,7 +144,7 @@ wide, with a strap of each net every 27.14 um on ``met4`` and every 27.2 um on
 The ``met5`` straps are the supply pins: 78 ``VDD`` and 79 ``VSS`` stripes,
 1.6 um wide and 2,850.6 um long, from x = 10.12 to 2,860.74 um. ``VDD`` and
 ``VSS`` alternate every 13.6 um, the ``VSS`` stripes from y = 24.48 to
-2,146.08 um and the ``VDD`` stripes from y = 38.08 to 2,132.48 um (r07). They
+2,146.08 um and the ``VDD`` stripes from y = 38.08 to 2,132.48 um (r23). They
 lie inside the outline and stop 10 um short of the west and east edges. Connect
 your grid to them on ``met5``, at the same heights, at both ends of every
 stripe. Nothing else of yours may run over the block, because the abstract
@@ -322,8 +322,10 @@ margin itself.
 Some ports are registered at their pins: ``flow/pin_registers.tcl`` places the
 register behind each such input, or in front of each such output, beside the
 pin after global placement. A register counts as at its pin when it is reached
-through buffers alone. In the r07 database these lie within 34 um of their
-pins:
+through buffers alone. In the r23 database those that ``make
+check-floorplan`` measures lie within 33 um of their pins (the
+``acm_ack_frame`` registers take their value from an input port, so the check
+does not measure them):
 
 - the outputs ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
   ``s_axil_bresp[1]``, ``s_axil_arready``, ``s_axil_rvalid``,
@@ -368,18 +370,22 @@ functional operation tie ``scan_en`` and ``test_mode`` low.
    * - chain
      - in, out
      - clock
-     - flops (r07)
+     - flops (r23)
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``axil_clk``
      - 97
-   * - 1 to 7
+   * - 1 to 6
      - ``scan_in[N]``, ``scan_out[N]``
      - ``clk``
-     - 738 each
+     - 740 each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk``
+     - 738
 
 ``make check-scan`` traced these chains and shifted a pattern through all eight
-in a simulation of the routed r07 netlist.
+in a simulation of the routed r23 netlist.
 
 Estimates
 ---------

@@ -32,8 +32,8 @@ reason = "rev B is a timing ECO on rev A's signed-off layout: only sizes, buffer
 
 # Rev B's own goals: the faster clock, and the instances that all rounds
 # touched within 3% of rev A's instances without fill, tap, decap and diode
-# cells: 50,765 (50,755 cells and 10 macros) in run r21's rev A final
-# database, after the rev A ECO stage and its clean-up round (its
+# cells: 50,793 (50,783 cells and 10 macros) in run r23's rev A final
+# database, after the rev A ECO stage and its clean-up rounds (its
 # final_instances.tsv by kind)
 [[goal]]
 figure = "period_ns"
@@ -41,7 +41,7 @@ max = 12.7
 
 [[goal]]
 figure = "eco_touched_pct"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 50765"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 50793"
 max = 3
 
 # The run-time LEFs add the antenna gate area that the kit's LEFs leave out
