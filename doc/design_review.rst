@@ -392,7 +392,9 @@ or answered with the report that shows why not.
        simulation and equivalence fail), and with 31 register clock pins
        over 150 ps at tt where leaves took up to twelve moved registers;
        moves now keep each register's clock domain, four at most to a leaf
-       (run record "Room for repair in the register file") (open)
+       (run record "Room for repair in the register file"). r21 and r23:
+       sign-off's ``clocks`` passes, port skew of ``clk`` 0.436 and
+       0.438 ns at ss, clock pins at most 110 ps at tt; closed
    * - R4-3
      - 2,485 pins over the 0.5 ns transition at ss, the worst on ``test_mode``
        at the clock gates (2.87 ns), which the flow held constant.
@@ -430,7 +432,13 @@ or answered with the report that shows why not.
        passes' estimate (r17 287), the detailed route clean after 11
        iterations, and 7 pins over 0.5 ns at ss in sign-off (worst
        0.569 ns), on a final netlist that is wrong for another cause (run
-       record "Room for repair in the register file") (open)
+       record "Room for repair in the register file"). r21: 9 pins (worst
+       0.526 ns) after the clean-up round. r23: the clean-up round repairs
+       each net over a limit at its extracted transition and runs four
+       times on its own result (27, 13, 1, 0 and 0 pins); sign-off's
+       ``electrical`` passes in both revisions, 0 pins over, worst
+       0.353 ns at ss (run record "Transitions after the rev A ECO
+       stage"); closed
    * - R4-4
      - Two nets into SRAM ``addr0`` pins stayed over the met4 side-area ratio
        after five rounds of diodes, since the run-time LEF gives the pin a

@@ -7,11 +7,9 @@ edges, is fed over horizontal ``met5`` supply stripes, and takes two related
 clocks. This page gives what you need to place, power, clock and time it. The
 ports and registers are described in :doc:`interface`.
 
-Figures marked r21 come from run r21, rev A's layout after its ECO stage
-and clean-up round and rev B's after its two rounds (neither signed off:
-see the README); those marked r16 or r07 come from those earlier layouts
-of rev A, on the RTL before its last change, and will be replaced by those
-of the final run. Figures that rest on the SRAM macros'
+Figures marked r23 come from run r23: rev A's layout after its ECO stage
+and clean-up rounds, and rev B's, which its rounds left as rev A's (see the
+README for the sign-off of each). Figures that rest on the SRAM macros'
 typical-only models are estimates, and are marked so.
 
 Views
@@ -158,13 +156,13 @@ obstructs every layer there.
      - rev B, 12.7 ns
      - source
    * - power of the sustained workload
-     - 141.5 mW, 85.5 mW of it in the SRAMs
+     - 141.6 mW, 85.5 mW of it in the SRAMs
      - 145.3 mW, 87.0 mW of it in the SRAMs
-     - sign-off ``power``, r21 (r16: 142.9 and 146.7 mW)
+     - sign-off ``power``, r23
    * - static IR drop inside the block, worst rail
      - 0.046% (0.83 mV)
      - 0.047% (0.84 mV)
-     - sign-off ``ir``, r21
+     - sign-off ``ir``, r23
 
 The specification allows a static drop of 3% per rail (48 mV at 1.60 V) from
 the chip's supply to the cells. Sign-off feeds the block over its own ``met5``
@@ -203,7 +201,7 @@ time the chip with the models, since the block's own sign-off assumes none.
 Balance your tree against the block's insertion delay, from each clock pin
 to the block's register clock pins. The timing models carry it as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin,
-without a driver at the pin. In rev A's views of run r21 (``make
+without a driver at the pin. In rev A's views of run r23 (``make
 handoff``), for a rising edge:
 
 .. list-table::
@@ -213,19 +211,18 @@ handoff``), for a rising edge:
      - ss, earliest to latest (ns)
      - ff, earliest to latest (ns)
    * - ``clk``
-     - 4.30 to 5.82
-     - 1.62 to 2.20
+     - 4.30 to 5.85
+     - 1.62 to 2.21
    * - ``axil_clk``
      - 4.72 to 5.34
      - 1.76 to 2.09
 
-Sign-off measures the mean arrival of ``clk`` at the registers at 5.193 ns at
-ss (r21's rev A, with a ``buf_4`` driver at the pin; r16: 4.935 ns), and the
-clock check (``make check-clocks``, extracted wires) gives 4.37 to 5.89 ns at
-ss and 1.65 to 2.22 ns at ff for ``clk`` (mean 1.956 ns at ff), and 4.79 to
-5.41 ns at ss and 1.78 to 2.11 ns at ff for ``axil_clk`` (r21's rev A). The
-spread of ``clk`` is wider than the tree was designed for (see the README);
-r07's views gave 4.28 to 5.34 ns at ss.
+Sign-off measures the mean arrival of ``clk`` at the port registers at
+5.194 ns at ss (r23's rev A, with a ``buf_4`` driver at the pin), and the
+clock check (``make check-clocks``, extracted wires) gives 4.37 to 5.92 ns at
+ss and 1.65 to 2.24 ns at ff for ``clk`` (mean 1.956 ns at ff), and 4.79 to
+5.41 ns at ss and 1.78 to 2.11 ns at ff for ``axil_clk`` (r23's rev A). The
+spread of ``clk`` is wider than the tree was designed for (see the README).
 
 Resets
 ------
@@ -342,10 +339,10 @@ are every ``s_axis_*`` and ``rad_*`` port, the ``s_axil_*`` inputs,
 ``s_axil_rresp[0]`` are tied low, and ``s_axil_wdata[31:24]`` reach no
 register, since no register has those bits. All of them meet their budgets
 in sign-off. The timing models give the arcs for each port. At 20 fF the
-clock-to-output delay from the ``clk`` pin is 5.73 to 10.78 ns at ss and
-2.16 to 3.94 ns at ff, and from the ``axil_clk`` pin 5.25 to 6.25 ns and
-1.92 to 2.25 ns (rev A's views of r16; r07 gave 5.8 to 11.1 ns and 2.1 to
-4.0 ns from ``clk``, the latest being ``s_axis_tready``).
+clock-to-output delay from the ``clk`` pin is 6.12 to 11.58 ns at ss and
+2.26 to 4.27 ns at ff, the latest being ``s_axis_tready``, and from the
+``axil_clk`` pin 5.77 to 6.51 ns and 2.10 to 2.39 ns (rev A's views of r23,
+``make handoff-delays``).
 
 TDM mapper
 ----------

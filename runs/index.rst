@@ -399,3 +399,25 @@ markers.
      - 0
      - 0 after 10 iterations (28 minutes); 0 after the ECO stage
      - 0.494 (cells)
+   * - :doc:`r23_clean_up_rounds`, trial r22
+     - 4
+     - r21's ECO stage with a clean-up round that repaired every signal
+       net over 0.9 of the transition limit (52 nets, 102 cells); stopped
+       before its GDS
+     - +0.519 (ss, 13.2 ns, the round's extraction)
+     - 0.000
+     - +0.056 (ff)
+     - 0
+     - 0; 9 pins over the transition limit, worst 1.34 ns
+     -
+   * - :doc:`r23_clean_up_rounds`
+     - 4
+     - r21's ECO stage with four clean-up rounds (27, 13, 1, 0 and 0 pins
+       over the transition limit); sign-off SIGNOFF PASS for rev A; rev B
+       rounds found nothing to do at 12.7 ns (0 touched), SIGNOFF PASS
+     - sign-off +0.427 at 13.2 ns; rev B sign-off +0.137 at 12.7 ns
+     - 0.000
+     - +0.053 (ff, sign-off)
+     - 0
+     - 0 after each round; 0 antenna nets
+     - 0.494 (cells)

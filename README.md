@@ -9,9 +9,9 @@ ACM controller switches without losing a fragment. The block is one flat level,
 (75.8 MHz), and rev B raises it to 12.7 ns (78.7 MHz) by timing ECO on rev A's
 routed database. This repository is built with `NUM_CLASSES` = 4.
 
-![Routed layout of run r21](runs/final.png)
+![Routed layout of run r23](runs/final.png)
 
-The picture shows rev A's final database of run r21, fill hidden: the packet
+The picture shows rev A's final database of run r23, fill hidden: the packet
 buffer as two columns of four SRAM rows west of centre, the two TDM macros at
 the north edge, the logic in the east region, and the met4/met5 grid in light
 grey. The placed layout of r07 is [runs/placed.png](runs/placed.png) and the
@@ -19,39 +19,39 @@ congestion map of its global route [runs/congestion.png](runs/congestion.png).
 
 ## Targets and results
 
-The figures come from run r21 ([record](runs/r21_weight_zero_rebuild.rst)):
-rev A built by `make final` from an empty build folder with the RTL of
-commit `2c9f8c3`, the flow of the same commit and the ECO scripts of
-commit `106ca1d`, and the whole sign-off run of its GDS
-(`signoff run signoff/mistley_frm.toml --record`, configuration of commit
-`130eb00`), which wrote
-`runs/signoff.csv`. Its verdict is SIGNOFF OPEN: 28 checks pass and
-`electrical` fails only on its pending row. The design is not signed off.
-Rev B is `make revb` on that rev A and the whole sign-off run of its
-GDS (`signoff run signoff/mistley_frm_revb.toml --record`), SIGNOFF OPEN
-with 29 checks passing, with the figures below. Paths through
-the SRAMs and the SRAM power rest on typical-only models, so those figures
-are estimates.
+The figures come from run r23 ([record](runs/r23_clean_up_rounds.rst)): rev
+A is run r21's flow and rev A ECO stage (built by `make final` from an empty
+build folder with the RTL of commit `2c9f8c3`) followed by the clean-up
+rounds of commit `16942fb`, which `make final` ran again in that build folder
+because only their inputs had changed. Rev B is `make revb` on that rev A.
+The whole sign-off of each revision's GDS, run with `--record`, gives
+**SIGNOFF PASS**: rev A with the configuration of commit `16942fb` (29
+checks pass), rev B with that of commit `dbcf273` (30 checks pass); both
+wrote `runs/signoff.csv`. The one full `make signoff` from a clean checkout
+that closes the design has not yet run with these scripts (see Open).
+Paths through the SRAMs and the SRAM power rest on typical-only models, so
+those figures are estimates.
 
-| target | specification | measured (run r21) | where |
+| target | specification | measured (run r23) | where |
 |---|---|---|---|
-| sign-off, rev A | SIGNOFF PASS | SIGNOFF OPEN: lock, design, size, structure, equivalence, bench, crossings, coverage, placement, grid, parasitics, corners, slack, antenna, gate-level simulation, power, macros, clocks, exceptions, constrained, SDC, routing, IR, mutants, RTL, LVS, DRC and goals pass (28); `electrical` fails on 9 pins over the 0.5 ns transition limit at ss (worst 0.526 ns), open in `signoff/pending`. Not signed off | sign-off, [r21](runs/r21_weight_zero_rebuild.rst) |
-| core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | setup +0.428 ns at ss, hold +0.053 ns at ff, 0 failing endpoints in both modes | sign-off `slack` |
-| core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, 15 ps above 3% of 12.7 ns, kept) | rev A at 12.7 ns by the rounds' own extracted timing: setup +0.144 ns at ss, hold +0.057 ns at ff; rounds 1 and 2 repaired transitions only (6 instances touched in all, 0.01% of 50,765); rev B's sign-off at 12.7 ns (`signoff/mistley_frm_revb.toml`): setup +0.144 ns at ss, hold +0.053 ns at ff, 7 instances touched by its count (0.014%, goal at most 3%), `frozen`, `goals`, LVS and DRC among 29 checks pass; `electrical` 9 pins over 0.5 ns at ss (worst 0.595 ns), open; verdict SIGNOFF OPEN, and its run with `--record` wrote rev B's figures to `runs/signoff.csv` (configuration of commit `78299ed`). Not signed off | `make revb`, [r21](runs/r21_weight_zero_rebuild.rst) |
+| sign-off, rev A | SIGNOFF PASS | SIGNOFF PASS: lock, design, size, structure, equivalence, bench, crossings, coverage, antenna, placement, grid, parasitics, electrical, corners, slack, clocks, constrained, exceptions, gate-level simulation, SDC, power, macros, routing, mutants, IR, RTL, LVS, DRC and goals (29); frozen, rebuilt, levels and faults not applicable | sign-off, [r23](runs/r23_clean_up_rounds.rst) |
+| core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | setup +0.427 ns at ss (`rst_n` to the core reset synchronizer), hold +0.053 ns at ff, 0 failing endpoints in both modes | sign-off `slack` |
+| core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, 15 ps above 3% of 12.7 ns, kept) | rounds 1 and 2 on r23's rev A found nothing to do (setup +0.137 ns at ss, hold +0.057 ns at ff, no net over a limit by their extraction), so 0 instances are touched; rev B's sign-off at 12.7 ns (`signoff/mistley_frm_revb.toml`): **SIGNOFF PASS**, 30 checks, setup +0.137 ns at ss, hold +0.053 ns at ff, `frozen` and `goals` (0% touched) among them; power 145.3 mW, IR drop 0.047% | `make revb`, [r23](runs/r23_clean_up_rounds.rst) |
+| transitions and loads | 0.5 ns at every pin, each corner and mode | 0 pins over in either revision; worst 0.353 ns at ss, on an SRAM address pin | sign-off `electrical` |
 | global routing | no overflow | 0 | [r21](runs/r21_weight_zero_rebuild.rst) |
-| detailed routing | no violation, no open net | the flow's route clean after 10 iterations (28 minutes); the ECO stage and clean-up round left 0 violations and 0 antenna nets; sign-off `routing`, `antenna`, LVS and DRC pass | sign-off |
+| detailed routing | no violation, no open net | the flow's route clean after 10 iterations (r21, 28 minutes); the ECO stage and the four clean-up rounds left 0 violations and 0 antenna nets; sign-off `routing`, `antenna`, LVS and DRC pass | sign-off |
 | egress throughput | 1000 words per 1000 cycles | 1000 | bench `+test=workload` |
 | capacity request to acknowledge | 4 cycles or fewer | 3 cycles | `make check-latency` |
 | TDM slot read to egress pin | 5 cycles or fewer | 5 at most (measured, not proved) | `make check-latency` |
-| cells | about 36,000 (ceiling 72,000) | 40,742 at synthesis; 50,765 in rev A (fill, tap, decap and diodes aside) | sign-off `size`, [r21](runs/r21_weight_zero_rebuild.rst) |
-| utilization at the floorplan | 48% of a 4:3 core | 48.1%, core 2,850.6 x 2,135.2 um, die 2,871.1 x 2,158.3 um; `make check-floorplan` passes on r21's database | `make check-floorplan` |
-| static IR drop | 3% per rail | 0.046% (0.83 mV) at 141.5 mW, 85.5 mW of it in the SRAMs, fed over the block's met5 pins; estimates, as the SRAM power is | sign-off `ir`, `power` |
-| clock trees | transition 150 ps at tt; port skew 0.5 ns (sign-off) | worst register clock pin 110 ps at tt; port skew of `clk` 0.436 ns at ss (247 port registers), of `axil_clk` 0.566 ns (limit 0.792); `clk` insertion 4.37 to 5.89 ns at ss (mean 5.19), 1.65 to 2.22 ns at ff (mean 1.96) | sign-off `clocks` |
-| scan | every flop on a chain, eight chains | 97 flops on chain 0 (`axil_clk`), 740 on chains 1 to 6 and 738 on chain 7; a flush passes on r21's rev A netlist | `make check-scan`, `make check-floorplan` |
+| cells | about 36,000 (ceiling 72,000) | 40,742 at synthesis; 50,793 in rev A (fill, tap, decap and diodes aside) | sign-off `size`, [r23](runs/r23_clean_up_rounds.rst) |
+| utilization at the floorplan | 48% of a 4:3 core | 48.1%, core 2,850.6 x 2,135.2 um, die 2,871.1 x 2,158.3 um; `make check-floorplan` passes on r23's database | `make check-floorplan` |
+| static IR drop | 3% per rail | 0.046% (0.83 mV) at 141.6 mW, 85.5 mW of it in the SRAMs, fed over the block's met5 pins; estimates, as the SRAM power is | sign-off `ir`, `power` |
+| clock trees | transition 150 ps at tt; port skew 0.5 ns (sign-off) | worst register clock pin 110 ps at tt; port skew of `clk` 0.438 ns at ss (247 port registers), of `axil_clk` 0.564 ns (limit 0.792); `clk` insertion 4.37 to 5.92 ns at ss (mean 5.19), 1.65 to 2.24 ns at ff (mean 1.96) | sign-off `clocks`, `make check-clocks` |
+| scan | every flop on a chain, eight chains | 97 flops on chain 0 (`axil_clk`), 740 on chains 1 to 6 and 738 on chain 7; a flush passes on r23's rev A netlist | `make check-scan`, `make check-floorplan` |
 | bench, coverage, mutants | pass; 90% of lines and branches | pass (ten tests); 100% of lines, 99.7% of branches; mutants 30 of 30 and 19 of 20 (the survivor is argued equivalent in the r21 record) | sign-off `bench`, `coverage`, `mutants` |
 
-Earlier runs' figures (r16 to r20, on the RTL before commit `2c9f8c3`)
-stay in their records and the run table (`runs/index.rst`).
+Earlier runs' figures (r16 to r22) stay in their records and the run table
+(`runs/index.rst`).
 
 ## RTL freeze
 
@@ -65,7 +65,7 @@ of 2,850.6 x 2,135.2 um and a die of 2,871.1 x 2,158.3 um, and the four
 packet-buffer rows and five channels fill the core height, as
 `doc/implementation.rst` derives. No ECO patch or metal change was made
 for the RTL before `2c9f8c3`, so none is kept outside the build: the ECO
-scripts in `eco/` are those that built r21. From here an RTL change needs a reason
+scripts in `eco/` are those that built r23. From here an RTL change needs a reason
 from a report, a review or a failing test.
 
 ## Status
@@ -82,43 +82,47 @@ Closed:
   (`weight_zero` and `status` added with the RTL change of `2c9f8c3`, each
   seen to fail on the RTL before it); coverage and mutants in CI.
 - Rev A of the current RTL through the flow, the rev A ECO stage and its
-  clean-up round, and sign-off (run r21): every check but `electrical`
-  passes, setup and hold at 13.2 ns, clock-pin transitions and port skew
-  among them.
+  four clean-up rounds, and sign-off (run r23): SIGNOFF PASS at 13.2 ns.
+- Rev B (run r23): its rounds at 12.7 ns found nothing to do, and its
+  sign-off at 12.7 ns gives SIGNOFF PASS, with 0 instances touched.
+- Transitions (`electrical`): r21 left 9 pins over 0.5 ns in each
+  revision. The clean-up round now repairs each net over a limit with its
+  estimate scaled until it reads the extracted transition, then the nets
+  that its repair brought over 0.95 of the limit, and runs four times on
+  its own routed and extracted result (27, 13, 1, 0 and 0 pins); an SRAM
+  pin over the antenna ratio gets a `buf_8` just outside the macro. A
+  trial that repaired every net over 0.9 of the limit made it worse (run
+  r22, 102 cells, up to 1.34 ns).
 - The rev A ECO stage's stops and misses that run r21 found: the antenna
   upsizing keeps clock buffers as built (it stopped on ODB-0368); a diode
   that the router put at a port buffer's input moves with the buffer when
   the stage pulls it back to its pin (`rst_n` had missed setup by
-  0.133 ns); transition repair scales wires up to 8 times the estimate
-  (19 pins over the limit fell to 9).
+  0.133 ns).
 - The flow's routed timing agrees with sign-off (run r07's record and
-  later runs); the flow repeats at a fixed thread count (run r16).
+  later runs); the flow and the ECO rounds repeat at a fixed thread count
+  (runs r16 and r23).
 - Earlier closed causes (clock domains of moved registers, probe cells
   barred from repair, the register file's room, open clock trunks, clock
   layers) are in their run records, indexed in `runs/index.rst`.
-- The hand-off views of both revisions of r21 (`make handoff`), each read
-  back (`handoff_check: PASS`); `doc/integration.rst` gives r21's power,
-  IR drop and clock insertion figures.
-- The own checks on r21: four-state run, latency, floorplan, scan flush
-  and clock report pass (`make check-xprop check-latency check-floorplan
-  check-scan check-clocks`).
+- The hand-off views of both revisions of r23 (`make handoff`), each read
+  back (`handoff_check: PASS`); `doc/integration.rst` gives r23's figures
+  throughout (pins, supplies, power, IR drop, clock insertion and
+  clock-to-output, registers at the pins, scan chains).
+- The own checks: four-state run and latency on the RTL; floorplan, scan
+  flush and clock report on r23's rev A (`make check-xprop check-latency
+  check-floorplan check-scan check-clocks`).
 - Own checks for the ECO rounds (instances touched against the 3% cap;
   frozen macros, pins, clock-tree cells and supply wires), each seen to fail
-  on bad input in CI (`make test-checks`); rev B's rounds on r21 pass both.
+  on bad input in CI (`make test-checks`); rev B's rounds on r23 pass both.
 
-Open (the design is not signed off, and release 1.0 is not declared):
+Open (release 1.0 is not declared):
 
-- Transitions in sign-off (`electrical`): 9 pins over 0.5 ns at ss on
-  r21's rev A, worst 0.526 ns. Five are on `u_regfile/_01645_` (a `buf_12`
-  with 10 loads in the register file), which was within the limit when the
-  clean-up round started and went over after its routes; the round repairs
-  only nets over the limit at its start. Next: repair nets near the limit
-  as well, and route again. Rev B's rounds leave 9 pins by their own count.
-- Rev B (run r21's rounds): sign-off at 12.7 ns passes setup, hold,
-  clocks, frozen layout and goals; transitions (9 pins, worst 0.595 ns)
-  are open in `signoff/pending` (verdict SIGNOFF OPEN).
-- `doc/integration.rst` still gives a few figures of earlier layouts
-  (pin positions and supply stripes of r07, some r16 timing), each marked.
+- The one full `make signoff` from a clean checkout, which the
+  requirements take as the design's sign-off, has not run with the
+  clean-up rounds of commit `16942fb`. Run r23 reused r21's synthesis,
+  flow and ECO stage from the same build folder (their inputs unchanged,
+  by content), so its sign-offs are those of the same databases that such
+  a run builds, but that run is still to be made.
 
 Known limits and weaknesses:
 
@@ -129,7 +133,7 @@ Known limits and weaknesses:
   ECO stage and rev B's first round move such a port's buffers back beside
   the pin by place, not by timing (r16: met; r21: -0.133 ns while a router
   diode held the buffer in place, met once the diode moved with it).
-- The rev A ECO stage's diode passes and its clean-up round route the 103
+- The rev A ECO stage's diode passes and its clean-up rounds route the 103
   double-width clock trunks again on their own guides whenever they route
   anything, since the detailed router misreads their stored wires; the
   trunks' detailed route is most of each pass's time (about 25 minutes on
@@ -147,7 +151,7 @@ Known limits and weaknesses:
   another leaf's driver stands within 200 um. Slow clock nets beyond
   that stay for a change to the trees.
 - An antenna miss on a register's clock pin is left to the diode passes
-  (the clean-up round buffers only signal pins), and in r19 the diodes
+  (the clean-up rounds buffer only signal gate and SRAM pins), and in r19 the diodes
   did not count for the wire at such a pin
   (`clknet_leaf_103_clk_regs`, 444.5 against 400 on met1).
 - Under overload the class weights hold while a class region takes two
@@ -171,6 +175,11 @@ Known limits and weaknesses:
   r12's rev A database `s_axis_tvalid` to `u_fragmenter/ready` -0.117 ns.
 - Sign-off feeds the block's grid over its own met5 pins, so its IR drop
   leaves out the drop above the block.
+- The ECO repair puts its buffers on a net's estimated path, which can
+  cross an SRAM or the packed register file, and legalization then moved
+  such buffers up to 233 um (runs r22 and r23), lengthening the wires that
+  they were to shorten. On r23 the clean-up rounds converged in four, but
+  nothing bounds that on another database.
 - The Liberty models of the hand-off carry no OCV derate (`write_timing_model`
   ignores the constraints' derates); `doc/integration.rst` says so.
 
@@ -186,9 +195,9 @@ rebuilt from the committed files.
 |---|---|
 | `bash .ci/run` | the test command (`make ci`, about 25 minutes): model self-test, lock, design, bench, coverage and mutants, the flow through global placement with its checks, early sign-off, and the tests of the own check scripts on the clock-tree database (`make test-checks`), and the proof of the read answer's multicycle path (`make check-read-hold`) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each from the last stage whose inputs changed |
-| `make cts`, `make route`, `make final` | clock trees, routing with the antenna diodes, fill and GDS; then the rev A ECO stage at 13.2 ns on that database (`eco/reva.tcl`: port buffers moved beside their pins; transitions, loads, hold and antennas repaired on the extracted wires) and its clean-up round (`eco/reva_clean.tcl`: the nets at the stage's last detailed-route violations routed again, signal nets still over a transition limit repaired, signal gate pins over the antenna ratio buffered), which give rev A's final database `build/mistley_frm/final.odb` (the flow's own stays as `flow_final.odb`), and the routed timing at 12.7 ns with the extracted wires (run r21: 1 hour from an empty folder to the routed database and about 1 hour more for the stage and its round, on twelve threads) |
+| `make cts`, `make route`, `make final` | clock trees, routing with the antenna diodes, fill and GDS; then the rev A ECO stage at 13.2 ns on that database (`eco/reva.tcl`: port buffers moved beside their pins; transitions, loads, hold and antennas repaired on the extracted wires) and its four clean-up rounds (`eco/reva_clean.tcl`, each on the one before: the nets at the last detailed-route violations routed again, signal nets over a transition or load limit repaired on their extracted wires, signal gate and SRAM pins over the antenna ratio buffered), which give rev A's final database `build/mistley_frm/final.odb` (the flow's own stays as `flow_final.odb`), and the routed timing at 12.7 ns with the extracted wires (run r21: 1 hour from an empty folder to the routed database and about 40 minutes more for the stage; run r23: 40 minutes for the four rounds, on twelve threads) |
 | `make revb` | the rev B ECO rounds at 12.7 ns on rev A's final database, then the touched-instance and frozen-layout checks |
-| `make handoff` | the hand-off views of both revisions, each read back |
+| `make handoff` | the hand-off views of both revisions, each read back; `make handoff-delays` prints their clock-to-output range at 20 fF |
 | `make signoff` | everything to GDS, the whole sign-off and the own checks (hours) |
 | `signoff run signoff/mistley_frm_revb.toml` | rev B's sign-off, on the last round's database |
 | `make test-checks` | the tests of the own check scripts, each on bad input |
