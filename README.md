@@ -75,7 +75,8 @@ Closed:
 - Specification, interface and four review rounds (`doc/`), with their
   fixes; the corrections and missing figures of this revision (shares at
   six classes and more, start-up, weight 0, rule 2's free counts, counter
-  latencies, write timing).
+  latencies, write timing, the TDM word that waits for a latched slot and
+  when `TDM_SLIPS` and `TDM_ERRORS` count).
 - Murphi models of the capacity-change handshake (`make model`), the Python
   reference model and its trace check.
 - RTL of every unit at full size; the self-checking testbench in ten runs
@@ -117,12 +118,12 @@ Closed:
 
 Open (release 1.0 is not declared):
 
-- The one full `make signoff` from a clean checkout, which the
-  requirements take as the design's sign-off, has not run with the
-  clean-up rounds of commit `16942fb`. Run r23 reused r21's synthesis,
-  flow and ECO stage from the same build folder (their inputs unchanged,
-  by content), so its sign-offs are those of the same databases that such
-  a run builds, but that run is still to be made.
+- The design is signed off by one full `make signoff` from a clean
+  checkout, and that run has not yet been made with the clean-up rounds
+  of commit `16942fb`. Run r23 reused r21's synthesis, flow and ECO stage
+  from the same build folder (their inputs unchanged, by content). Since
+  the flow repeats at a fixed thread count (r16), such a run should build
+  the same databases, but that is not shown until it runs.
 
 Known limits and weaknesses:
 
