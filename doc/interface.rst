@@ -341,7 +341,10 @@ Where requests meet
        cycles after the decision); a fragment counter and
        ``TDM_UNDERRUNS`` have counted by the cycle before the header word
        concerned transfers; ``TDM_SLIPS`` and ``TDM_ERRORS`` count 3 cycles
-       after the word is written
+       after the word is written, which is 2 cycles after it is taken, or,
+       if that is later, the cycle after the word taken before it is
+       written (a word that waits for its slot is written in the cycle
+       after that slot is read)
    * - a counter increment in the cycle of a low-word read
      - the read returns the value before the increment, and the snapshot
        matches it
