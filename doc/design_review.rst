@@ -175,10 +175,12 @@ planned has not been run yet.
        is read 78 to 80 us after the header, and by then the channel's next
        container can complete on the free buffer and start on the latched one.
      - high
-     - ``tdm_ready`` is low while the offered word would be written into a
-       latched buffer whose slot has not been read in this frame. The mapper
-       holds up to 256 words, which covers this stall and the one of R2-4 at
-       every profile (TDM channels in :doc:`specification`).
+     - A word for a latched buffer whose slot has not been read in this
+       frame waits inside the block until that slot is read, and so do the
+       words taken after it; the block takes up to two more words and then
+       holds ``tdm_ready`` low until the slot is read. The mapper holds up to
+       256 words, which covers this stall and the one of R2-4 at every profile
+       (TDM channels in :doc:`specification`).
      - ``+test=tdm``, overwrite stall in a slow low-capacity profile (passes)
    * - R2-2
      - One full class region holds ``s_axis_tready`` low for every class, so

@@ -348,9 +348,11 @@ TDM mapper
 ----------
 
 ``tdm_ready`` is low while the frame builder issues a header until that header
-transfers, and while a word would go into a container buffer whose slots have
-not been read in the current frame. In a low-capacity profile that lasts up to
-one frame's words. The TDM mapper must therefore buffer at least 260 words:
+transfers. A word for a container buffer that is latched and whose slot has
+not been read in the current frame waits inside the block until that slot is
+read, and so do the words taken after it; the block takes up to two more words
+and then holds ``tdm_ready`` low until the slot is read. In a low-capacity
+profile that lasts up to one frame's words. The TDM mapper must therefore buffer at least 260 words:
 256 words of one frame and a margin for the offset of the tributary clocks.
 
 Scan
