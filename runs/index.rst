@@ -421,3 +421,14 @@ markers.
      - 0
      - 0 after each round; 0 antenna nets
      - 0.494 (cells)
+   * - :doc:`r24_full_signoff`
+     - 4
+     - ``make signoff`` from a clean checkout of commit ``c09fcfc``: every
+       database equal to r23's; SIGNOFF PASS for both revisions and every
+       own check passed; the release bars pass for both
+     - sign-off +0.427 at 13.2 ns; rev B sign-off +0.137 at 12.7 ns
+     - 0.000
+     - +0.053 (ff, sign-off)
+     - 0
+     - 0 (sign-off ``routing``, LVS and DRC pass)
+     - 0.494 (cells)

@@ -19,22 +19,24 @@ congestion map of its global route [runs/congestion.png](runs/congestion.png).
 
 ## Targets and results
 
-The figures come from run r23 ([record](runs/r23_clean_up_rounds.rst)): rev
-A is run r21's flow and rev A ECO stage (built by `make final` from an empty
-build folder with the RTL of commit `2c9f8c3`) followed by the clean-up
-rounds of commit `16942fb`, which `make final` ran again in that build folder
-because only their inputs had changed. Rev B is `make revb` on that rev A.
-The whole sign-off of each revision's GDS, run with `--record`, gives
-**SIGNOFF PASS**: rev A with the configuration of commit `16942fb` (29
-checks pass), rev B with that of commit `dbcf273` (30 checks pass); both
-wrote `runs/signoff.csv`. The one full `make signoff` from a clean checkout
-that closes the design has not yet run with these scripts (see Open).
-Paths through the SRAMs and the SRAM power rest on typical-only models, so
-those figures are estimates.
+**The design is signed off in both revisions.** Run r24
+([record](runs/r24_full_signoff.rst)) is one `make signoff` from a clean
+checkout of commit `c09fcfc`: it rebuilt rev A from synthesis to GDS with
+the rev A ECO stage and its four clean-up rounds, applied the rev B rounds,
+built the hand-off views, and gave **SIGNOFF PASS** for rev A at 13.2 ns
+(29 checks pass) and for rev B at 12.7 ns (30 checks pass), and every own
+check passed. Its databases equal those of run r23
+([record](runs/r23_clean_up_rounds.rst)), whose sign-off wrote
+`runs/signoff.csv`, so the figures below are both runs'. `signoff run
+--release` then passed for both revisions on r24's databases (30 and 31
+checks, `lock` and `record` among them), with nothing open, at commit
+`1424171`, whose flow and sign-off inputs equal `c09fcfc`'s. That is
+release 1.0. Paths through the SRAMs and the SRAM power rest on
+typical-only models, so those figures are estimates.
 
-| target | specification | measured (run r23) | where |
+| target | specification | measured (runs r23 and r24) | where |
 |---|---|---|---|
-| sign-off, rev A | SIGNOFF PASS | SIGNOFF PASS: lock, design, size, structure, equivalence, bench, crossings, coverage, antenna, placement, grid, parasitics, electrical, corners, slack, clocks, constrained, exceptions, gate-level simulation, SDC, power, macros, routing, mutants, IR, RTL, LVS, DRC and goals (29); frozen, rebuilt, levels and faults not applicable | sign-off, [r23](runs/r23_clean_up_rounds.rst) |
+| sign-off, rev A | SIGNOFF PASS | SIGNOFF PASS: lock, design, size, structure, equivalence, bench, crossings, coverage, antenna, placement, grid, parasitics, electrical, corners, slack, clocks, constrained, exceptions, gate-level simulation, SDC, power, macros, routing, mutants, IR, RTL, LVS, DRC and goals (29); frozen, rebuilt, levels and faults not applicable | sign-off, [r23](runs/r23_clean_up_rounds.rst), [r24](runs/r24_full_signoff.rst) |
 | core clock, rev A | 13.2 ns at ss, 5% OCV, 0.396 ns setup and 0.05 ns hold uncertainty | setup +0.427 ns at ss (`rst_n` to the core reset synchronizer), hold +0.053 ns at ff, 0 failing endpoints in both modes | sign-off `slack` |
 | core clock at 12.7 ns (rev B) | met after at most three ECO rounds touching at most 3% of instances; setup uncertainty 0.396 ns (the locked least, 15 ps above 3% of 12.7 ns, kept) | rounds 1 and 2 on r23's rev A found nothing to do (setup +0.137 ns at ss, hold +0.057 ns at ff, no net over a limit by their extraction), so 0 instances are touched; rev B's sign-off at 12.7 ns (`signoff/mistley_frm_revb.toml`): **SIGNOFF PASS**, 30 checks, setup +0.137 ns at ss, hold +0.053 ns at ff, `frozen` and `goals` (0% touched) among them; power 145.3 mW, IR drop 0.047% | `make revb`, [r23](runs/r23_clean_up_rounds.rst) |
 | transitions and loads | 0.5 ns at every pin, each corner and mode | 0 pins over in either revision; worst 0.353 ns at ss, on an SRAM address pin | sign-off `electrical` |
@@ -82,6 +84,10 @@ Closed:
 - RTL of every unit at full size; the self-checking testbench in ten runs
   (`weight_zero` and `status` added with the RTL change of `2c9f8c3`, each
   seen to fail on the RTL before it); coverage and mutants in CI.
+- The full `make signoff` from a clean checkout (run r24): SIGNOFF PASS
+  for rev A at 13.2 ns and for rev B at 12.7 ns, every own check passed,
+  and every database equal to run r23's. The release bars pass for both
+  revisions (release 1.0).
 - Rev A of the current RTL through the flow, the rev A ECO stage and its
   four clean-up rounds, and sign-off (run r23): SIGNOFF PASS at 13.2 ns.
 - Rev B (run r23): its rounds at 12.7 ns found nothing to do, and its
@@ -101,7 +107,7 @@ Closed:
   0.133 ns).
 - The flow's routed timing agrees with sign-off (run r07's record and
   later runs); the flow and the ECO rounds repeat at a fixed thread count
-  (runs r16 and r23).
+  (runs r16 and r23), and from a clean checkout (run r24).
 - Earlier closed causes (clock domains of moved registers, probe cells
   barred from repair, the register file's room, open clock trunks, clock
   layers) are in their run records, indexed in `runs/index.rst`.
@@ -116,14 +122,7 @@ Closed:
   frozen macros, pins, clock-tree cells and supply wires), each seen to fail
   on bad input in CI (`make test-checks`); rev B's rounds on r23 pass both.
 
-Open (release 1.0 is not declared):
-
-- The design is signed off by one full `make signoff` from a clean
-  checkout, and that run has not yet been made with the clean-up rounds
-  of commit `16942fb`. Run r23 reused r21's synthesis, flow and ECO stage
-  from the same build folder (their inputs unchanged, by content). Since
-  the flow repeats at a fixed thread count (r16), such a run should build
-  the same databases, but that is not shown until it runs.
+Open: nothing. `signoff/pending` is empty.
 
 Known limits and weaknesses:
 
@@ -199,7 +198,7 @@ rebuilt from the committed files.
 | `make cts`, `make route`, `make final` | clock trees, routing with the antenna diodes, fill and GDS; then the rev A ECO stage at 13.2 ns on that database (`eco/reva.tcl`: port buffers moved beside their pins; transitions, loads, hold and antennas repaired on the extracted wires) and its four clean-up rounds (`eco/reva_clean.tcl`, each on the one before: the nets at the last detailed-route violations routed again, signal nets over a transition or load limit repaired on their extracted wires, signal gate and SRAM pins over the antenna ratio buffered), which give rev A's final database `build/mistley_frm/final.odb` (the flow's own stays as `flow_final.odb`), and the routed timing at 12.7 ns with the extracted wires (run r21: 1 hour from an empty folder to the routed database and about 40 minutes more for the stage; run r23: 40 minutes for the four rounds, on twelve threads) |
 | `make revb` | the rev B ECO rounds at 12.7 ns on rev A's final database, then the touched-instance and frozen-layout checks |
 | `make handoff` | the hand-off views of both revisions, each read back; `make handoff-delays` prints their clock-to-output range at 20 fF |
-| `make signoff` | everything to GDS, the whole sign-off and the own checks (hours) |
+| `make signoff` | everything to GDS, the whole sign-off and the own checks (run r24: about 4 hours 15 minutes, flow and ECO rounds on twelve threads, sign-off on eight) |
 | `signoff run signoff/mistley_frm_revb.toml` | rev B's sign-off, on the last round's database |
 | `make test-checks` | the tests of the own check scripts, each on bad input |
 | `make check-scan`, `make check-clocks`, `make check-floorplan` | scan flush, clock trees, floorplan and registers at their pins |
