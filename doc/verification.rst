@@ -209,13 +209,12 @@ register, or reaches a load that is no buffer, clock gate or clock pin, when
 registers, when the trees do not reach ten macros, and when a session ends
 early or a line of its log cannot be parsed.
 
-The figures below are from ``make check-clocks
-CLOCK_ODB=build/mistley_frm/cts.odb`` on the clock-tree database of run
-r05 (12.7 ns), with placement parasitics. The check has not yet
-run on a routed database. Clock buffers include the buffer at each clock pin
-and the 9 delay buffers ahead of the ``axil_clk`` tree. OpenROAD's
-``report_clock_latency``, printed in the logs, counts the macro clock pins
-with the registers, and its range equals the spread below.
+The figures below are from ``make check-clocks`` on rev A's final database
+of run r24 (13.2 ns), with parasitics extracted by the kit's rules of each
+corner. That database equals run r23's. Clock buffers include the buffer at
+each clock pin and the delay buffers ahead of the ``axil_clk`` tree.
+OpenROAD's ``report_clock_latency``, printed in the logs, counts the macro
+clock pins with the registers, and its range equals the spread below.
 
 .. list-table::
    :header-rows: 1
@@ -231,40 +230,40 @@ with the registers, and its range equals the spread below.
      - ``report_clock_skew`` setup, hold (ns)
    * - ``clk``
      - ss
-     - 5,166
+     - 5,178
      - 20
-     - 1,063
+     - 1,714
      - 17
-     - 3.950, 4.612, 5.138
-     - 1.188
-     - 1.693, -1.462
+     - 4.374, 5.194, 5.916
+     - 1.543
+     - 2.595, -2.024
    * - ``axil_clk``
      - ss
      - 97
      - 0
-     - 35
+     - 60
      - 0
-     - 4.408, 4.635, 4.981
-     - 0.574
-     - 1.545, -1.344
+     - 4.792, 4.847, 5.411
+     - 0.620
+     - 1.890, -1.130
    * - ``clk``
      - ff
-     - 5,166
+     - 5,178
      - 20
-     - 1,063
+     - 1,714
      - 17
-     - 1.585, 1.835, 2.017
-     - 0.443
-     - 0.909, -0.620
+     - 1.648, 1.956, 2.235
+     - 0.587
+     - 1.245, -0.779
    * - ``axil_clk``
      - ff
      - 97
      - 0
-     - 35
+     - 60
      - 0
-     - 1.756, 1.934, 2.130
-     - 0.374
-     - 1.240, -0.715
+     - 1.782, 1.807, 2.112
+     - 0.329
+     - 1.304, -0.551
 
 The macro figures at ss follow. They are estimates, because the macros' clock
 pin load comes from a typical-only Liberty model. Each macro has 32 capture
@@ -278,51 +277,51 @@ registers.
      - ``clk1`` (ns)
      - capture registers, earliest and latest (ns)
    * - ``u_packet_buffer/g_bank[0].u_high``
-     - 4.906
-     - 4.448
-     - 4.331, 4.885
+     - 5.521
+     - 5.205
+     - 4.897, 5.505
    * - ``u_packet_buffer/g_bank[0].u_low``
-     - 4.944
-     - 4.894
-     - 4.769, 4.917
+     - 5.458
+     - 4.784
+     - 4.801, 5.460
    * - ``u_packet_buffer/g_bank[1].u_high``
-     - 4.908
-     - 4.447
-     - 4.332, 4.885
+     - 5.368
+     - 5.279
+     - 4.866, 5.518
    * - ``u_packet_buffer/g_bank[1].u_low``
-     - 4.356
-     - 4.832
-     - 4.792, 4.912
-   * - ``u_packet_buffer/g_bank[2].u_high``
-     - 4.864
-     - 4.427
-     - 4.372, 4.427
-   * - ``u_packet_buffer/g_bank[2].u_low``
+     - 5.168
      - 4.814
-     - 4.845
-     - 4.787, 4.830
+     - 4.809, 5.464
+   * - ``u_packet_buffer/g_bank[2].u_high``
+     - 5.896
+     - 5.429
+     - 5.328, 5.916
+   * - ``u_packet_buffer/g_bank[2].u_low``
+     - 5.169
+     - 4.873
+     - 4.554, 4.900
    * - ``u_packet_buffer/g_bank[3].u_high``
-     - 4.952
-     - 4.421
-     - 4.379, 4.420
+     - 5.851
+     - 5.074
+     - 5.446, 5.837
    * - ``u_packet_buffer/g_bank[3].u_low``
-     - 4.908
-     - 4.940
-     - 4.787, 4.830
+     - 5.319
+     - 4.859
+     - 4.874, 5.382
    * - ``u_tdm_store/g_buffer[0].u_sram``
-     - 4.556
-     - 4.699
-     - 4.590, 4.836
+     - 4.859
+     - 4.756
+     - 4.795, 4.931
    * - ``u_tdm_store/g_buffer[1].u_sram``
-     - 4.828
-     - 4.847
-     - 4.811, 4.845
+     - 4.783
+     - 4.813
+     - 4.752, 4.838
 
-At ss every macro clock pin arrives between 0.436 ns before and 0.575 ns after
-the earliest of its capture registers, and at ff between 0.076 ns before and
-0.248 ns after, so the check passes with 114 checks. The closest to the bound
-is ``clk0`` of ``g_bank[1].u_low`` at ss, 0.064 ns inside it. On the placed
-database, which has no tree, the check fails as shown under Faults.
+At ss every macro clock pin arrives between 0.372 ns before and 0.657 ns after
+the earliest of its capture registers, and at ff between 0.146 ns before and
+0.238 ns after, so the check passes. The closest to the bound is ``clk1`` of
+``g_bank[3].u_high`` at ss, 0.128 ns inside it. On the placed database, which
+has no tree, the check fails as shown under Faults.
 
 Floorplan and registers at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
