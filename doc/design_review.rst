@@ -115,8 +115,9 @@ planned has not been run yet.
      - Synthesis, placement and repair of rev A aim at 12.7 ns while its
        sign-off stays at 13.2 ns, so the ECO only mends what routing and
        extraction moved (Rev B in :doc:`implementation`).
-     - First full flow pass, routed rev A timed at 12.7 ns, with the failing
-       endpoints and the instances a fix would touch (planned)
+     - Routed rev A timed at 12.7 ns with extracted wires (``make
+       routed-timing``): 0 failing endpoints and 0 instances to touch in runs
+       r23 and r24, and rev B's sign-off at 12.7 ns (passes)
    * - DR-8
      - The frozen grid is checked only at rev A current. The rev B clock is
        3.9% faster, so a drop of 2.95% that passes at rev A becomes about 3.07%
@@ -124,8 +125,9 @@ planned has not been run yet.
      - medium
      - The grid is sized and its drop checked with the activity of a 12.7 ns
        workload from the first power run, aiming at 2.85% at most at rev A.
-     - Static IR drop at both periods in the first full pass, with activity
-       from ``+test=workload`` (planned)
+     - Sign-off static IR drop at both periods, with activity from the
+       steady window of ``+test=workload``: 0.046% at 13.2 ns and 0.047% at
+       12.7 ns in run r24, estimates as the SRAM power is (passes)
    * - DR-9
      - The packet-buffer array leaves no room for the logic at the west pins,
        and the core height is tight. In the west half, 1,457 um wide, the two
@@ -152,7 +154,8 @@ planned has not been run yet.
        transition limit instead, and the pins are listed as macro-pin
        exceptions with this reason.
      - Placed timing report of run r03 (passes); sign-off's electrical check
-       (planned, needs the routed design)
+       on runs r23 and r24, worst 0.353 ns at ss on an SRAM address pin
+       (passes)
    * - DR-11
      - The AXI4-Lite budget figure was wrong. 55% of 26.4 ns is 14.52 ns, and
        the setup uncertainty of 0.792 ns leaves 13.73 ns, not 14.5 ns. An input
@@ -168,7 +171,9 @@ planned has not been run yet.
      - medium
      - One cap of 3% of rev A's instances covers all rounds together, and the
        instance-count script adds them up.
-     - ECO instance count, seen to fail on a patch over the cap (planned)
+     - ECO instance count over all rounds (``make check-eco-touched``),
+       seen to fail on a patch over the cap in ``make test-checks``; rev B
+       of run r24 touches 0 of 50,793 instances (passes)
    * - R2-1
      - In a low-capacity profile the TDM block is read slowly, and a container
        can be overwritten before it is read. At 400 words a frame, channel 31
@@ -205,7 +210,7 @@ planned has not been run yet.
        reset synchronously from their output. Both clocks run while a reset is
        applied (Resets in :doc:`specification`).
      - ``+test=reset_core`` and ``+test=reset_axil`` (pass); the sign-off
-       clock-domain crossing check (planned, needs the final netlist)
+       crossing check on the final netlists of runs r23 and r24 (passes)
    * - R2-4
      - A TDM container that completes while the next header waits at the pins
        has no consistent frame. It was accepted before that header transferred,
@@ -308,9 +313,10 @@ routed cases through the layout, and found R3-1 to R3-7.
      - high
      - The flow leaves ``scan_en`` free with a false path, so that repair
        buffers its tree for transition and load. Sign-off still holds it.
-     - sign-off transition check in both modes: the scan enable passes in
-       r07, but ``test_mode``, held the same way, still misses (2.87 ns at
-       the clock gates), and is pending
+     - sign-off transition check in both modes: the scan enable passes from
+       r07 on; ``test_mode``, held the same way, missed in r07 (2.87 ns at
+       the clock gates), and passes in runs r23 and r24, with no pin over
+       the limit in either mode
 
 These figures of the plan were recomputed and held:
 
